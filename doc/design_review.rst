@@ -1,0 +1,207 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by reviewers who had no
+part in it and were given only the requirements and the plan. Each finding
+below came with a failing case. The plan was changed as the fix says, and
+each finding names the bench run or flow run that covers it. Bench runs are
+the ``+test=`` names of the top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Requests A and B in consecutive cycles. B is indexed with A's "any
+       slot taken" bit, which exists only in A's select stage, three
+       cycles later. A restore and the requests in flight then disagree
+       on the history.
+     - high
+     - Every speculative update is made in the index stage from the
+       request stream. The previous block's bit is 1 when the new request
+       is not its sequential successor. The metadata records the state
+       that indexed the block.
+     - bench run ``history``
+   * - R2
+     - A loop branch resolves twice with a backlog. Both trainings read
+       row X before the first writes, so both write from the old weights
+       and local history, and one update is lost.
+     - high
+     - Trainings issue at least four cycles apart, so each reads after the
+       older one has written. The read on the edge of the write takes the
+       write registers' bytes.
+     - bench runs ``same_row``, ``random``
+   * - R3
+     - ``core_rst_n`` falls while ``resolve_valid`` and ``resolve_ready``
+       are high, and the transfer completes into a queue being cleared. A
+       request in the first cycle after release is taken by an unreset
+       input flop and then cleared.
+     - high
+     - ``resolve_ready`` and ``ring_out_valid`` pass an AND gate with their
+       domain's internal reset. The interface specification states the
+       first edge after each reset release at which each port takes a
+       transfer.
+     - bench runs ``core_reset``, ``ring_reset``
+   * - R4
+     - Event counters behind closed gates keep old or random values
+       through a core reset. A core reset during a ring counter read
+       clears the snapshot while the ring samples it.
+     - high
+     - A gate whose bank has a reset is opened by that reset. Data held
+       for a crossing has no reset and is loaded only by its handshake.
+     - sign-off gate simulation from random and all-ones starts; bench
+       runs ``ring_registers`` (core reset during a counter read) and
+       ``ring_reset`` (ring reset during a settings update)
+   * - R5
+     - Two facing weights at -128, both negated, give +256 in a 9-bit pair
+       sum, and eight of them give +1024 in an 11-bit slot sum, so a wrong
+       sign stays confident.
+     - medium
+     - Weights saturate at -127 and +127.
+     - bench run ``saturation``
+   * - R6
+     - Call P pushes into entry 5, and block M is mispredicted. On the
+       wrong path a return pops and a call overwrites entry 5. The restore
+       brings the pointer back but not P's signature.
+     - medium
+     - The restore also writes the metadata's signature into the top entry.
+     - bench run ``restore``
+   * - R7
+     - The sequential requests sent after a taken prediction are discarded
+       by fetch, but they have already shifted the history and pushed a
+       call's signature.
+     - high
+     - None in the predictor. The request interface has no redirect and
+       only fetch knows which slots hold branches. The history is defined
+       as that of the request stream, and the next mispredict restore
+       repairs it. The integration notes state the accuracy cost.
+     - bench run ``history``; integration notes
+   * - R8
+     - The clock buffers take the first threshold voltage named. At SS an
+       RVT tree is about 1.27 times slower than LVT, which puts the
+       insertion delay near 365 ps against the 350 ps limit.
+     - high
+     - LVT clock buffers with the M5 wire model, root near the die centre,
+       300 ps planned.
+     - clock-tree run with the skew and insertion-delay script (not run
+       yet)
+   * - R9
+     - Eleven macros with 14 um channels need 176 um, wider than a die of
+       about 176 um at 48 %. The keep-out was written as 37 x 41 um instead
+       of a fifth and a third.
+     - medium
+     - Channels of 10 to 12 um keep the row near 160 um and within 90 % of
+       the width, and the chooser leaves the row if it must. The keep-out
+       is computed from the outline.
+     - floorplan check script in CI, on every placed database
+   * - R10
+     - The macros alone put about 2.3 W/mm2 on the row, and one feed point
+       per bump was measured at 2.7 % drop at 1.6 W/mm2.
+     - medium
+     - Each feed is modelled as the M9 strap segments under a bump pad, at
+       a pitch given in the integration notes, with the densest mesh over
+       the row.
+     - sign-off ``ir`` check on the routed block (not run yet)
+   * - R11
+     - The local counters need about 2,480 um2, 62 % of a 93 x 43 um
+       south-east quarter before repair, and revision B then adds 194 pins
+       and their repeaters on the same edge.
+     - medium
+     - The counter banks spread along the south band, and a 5 um lane
+       along the east half of the south edge stays free of cells.
+     - placement density map in the run record; revision B's count of
+       disturbed instances (not run yet)
+   * - R12
+     - A loop branch resolves after its next iteration was predicted. The
+       local history has moved, so the re-read local counter agrees with
+       gshare and the chooser is not trained.
+     - medium
+     - The metadata carries the eight local and eight gshare directions.
+       The local counter trained is still the re-read one.
+     - bench run ``loop_chooser``
+
+Second review
+-------------
+
+A second reading of the plan against the requirements raised five more
+cases. All five held for the plan as it stood, and the design was changed
+at the cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Two trainings of one branch start in consecutive idle cycles with a
+       sum of +20 at a threshold of 20. The first raises every weight, but
+       the second forms its sum before those weights exist, sees 20 again
+       and trains a second time. Trained one at a time it would see 28 and
+       leave the weights alone.
+     - high
+     - Trainings are serialized: the next issues no earlier than the
+       cycle in which the older one writes, and the one read on the write
+       edge is forwarded. The younger sum is then formed from the updated
+       weights.
+     - bench runs ``same_row``, ``random``
+   * - S2
+     - With the queue at seven and a request every cycle, resolve R8
+       transfers, and ``resolve_ready`` is still high in the next cycle
+       because the ready flop cannot yet see R8. R9 transfers too and sits
+       in capture flops that cannot hold, so the next edge overwrites it.
+     - high
+     - A ninth entry behind the capture flops takes the resolve accepted
+       on the edge where ready falls, and the ready rule counts the
+       transfer that may complete at the coming edge.
+     - bench run ``queue_full``
+   * - S3
+     - The ring requests a counter read and the core acknowledges. A core
+       reset then clears the acknowledge while the ring's request is still
+       high, and after release the core serves the old request again and
+       reloads the snapshot while the ring captures it.
+     - high
+     - Four-phase handshakes, and the core serves no crossing request
+       until the 256-cycle sweep has ended, which gives the ring time to
+       finish its capture and withdraw the old request.
+     - bench run ``ring_registers``
+   * - S4
+     - ``core_rst_n`` falls just before a clock edge. The synchronizer's
+       flops clear at once, so the AND gate drops ``resolve_ready`` at an
+       arbitrary time in the cycle, and the synchronous resets of the
+       response flops change inside their setup window.
+     - high
+     - The reset synchronizer's output passes two ordinary flops, and that
+       delayed reset drives every synchronous reset, reset-opened clock
+       gate and both output AND gates. The paths are then timed like any
+       other.
+     - bench run ``core_reset`` (ready falls at the second edge after the
+       pin); sign-off ``crossings`` (reset scheme) and ``slack``
+   * - S5
+     - A block that ends in a return is indexed and pops the stack, and the
+       return's target was mispredicted. The restore brings back the state
+       from before the pop, but nothing replays the pop, so the corrected
+       path is indexed one stack entry too deep.
+     - high
+     - The resolve carries the resolved branch's kind and its block's
+       address bits. After the restore, a resolved call pushes that
+       block's signature and a resolved return pops.
+     - bench run ``restore``
+
+Changes after review
+--------------------
+
+The serialization of trainings (S1, R2) replaced the plan's forwarding
+between every pair of trainings in flight. The changed plan has not yet
+been given to a fresh reviewer.

@@ -1,0 +1,389 @@
+Branch direction predictor
+==========================
+
+The predictor gives fetch a direction and a confidence bit for each of the
+eight 4-byte slots of a 32-byte fetch block. It takes one block per cycle
+and answers five cycles after the request. A path-based perceptron is the
+main predictor. Where the perceptron is not confident, a per-slot chooser
+picks between a gshare predictor and a local-history predictor. The branch
+unit returns each resolved branch with the metadata that fetch kept, and
+the predictor retrains its tables by read-modify-write in cycles that carry
+no request.
+
+The block is one flat level, ``predictor``, built in ASAP7 for a 1.071 ns
+core clock at the slow corner. It ships in two floorplan revisions, A and B,
+from the same RTL. Everything you can see at the ports and in the ring
+registers, cycle by cycle, is given in the interface specification
+(doc/interface.rst). This document explains how the block is built and why.
+
+Names and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Top module
+     - ``predictor``, parameter ``TABLES`` (number of weight tables, 8)
+   * - Clocks
+     - ``core_clk`` 1.071 ns, ``ring_clk`` 20 ns, asynchronous; both 10 ns
+       in shift mode
+   * - Resets
+     - ``core_rst_n``, ``ring_rst_n``, active low, asserted asynchronously
+   * - Modes
+     - ``func`` and ``shift``
+   * - SRAM macros
+     - ``fakeregfile_128x64`` for the weight tables and the local
+       histories, ``fakeregfile_64x64`` for gshare and the choosers, all
+       1R1W
+   * - Ring packet width W
+     - 44 bits, node number 5
+
+The period of 1.071 ns is 933.7 MHz. It is at or above both the 933 MHz
+target and half of the 1866.5 MHz LPDDR4X-3733 interface clock, to which
+the core clock is locked 2:1.
+
+``TABLES`` may be 6, 7 or 8. The metadata has 154 used bits at eight
+tables. At nine or ten tables the weight indexes need 63 or 70 bits and
+the layout no longer fits 160 bits, so those sizes are rejected at
+elaboration. The value is set from the cell count of the first synthesis
+(see the run records).
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Cycle
+     - Stage
+     - Work
+   * - *k-1*
+     - request
+     - The request is on the ports and is captured at *E(k)* by flops with
+       no logic in front.
+   * - *k*
+     - index
+     - Restore mux, history shift, XOR folds of address, histories and
+       caller signature into every index, read address to all eleven
+       macros. Metadata snapshot.
+   * - *k+1*
+     - read
+     - Macros read. One-entry write forward. Each weight lane negates its
+       row by its table's history bit, and facing tables are summed per
+       slot. gshare and chooser counters selected. Local-counter lookup.
+   * - *k+2*
+     - sum
+     - Remaining adder tree per slot, to an 11-bit sum. Component
+       directions added to the metadata.
+   * - *k+3*
+     - select
+     - Perceptron sign and confidence, chooser fallback, response flops.
+   * - *k+4*
+     - response
+     - ``response_*`` valid, straight from flops.
+
+A training uses the same stages. It issues in an index cycle with no
+request, reads its rows at the indexes in its metadata, decides in the
+select stage, loads the write registers at the end of that stage, and its
+writes land one cycle later.
+
+Stage budget
+~~~~~~~~~~~~
+
+The slow-corner budget of a register-to-register stage is the period less
+the setup uncertainty, 1071 - 32 = 1039 ps, from which the 5 % late derate
+takes about 50 ps of cell and wire delay. The read stage is the tightest.
+It starts at the macro's clock-to-data time of 218 ps on the typical-only
+view, which the 10 % derate makes 240 ps, and then passes the forward mux,
+the negation, a 9-bit add and a flop setup. The index stage carries the
+restore mux, the history shift and a fold of up to twelve terms, and then
+drives eleven macro address pins, whose setup is 50 ps (55 ps derated).
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget-bearing input is captured by a flop with no logic in front of
+it and every budget-bearing output comes from a flop, so the remaining time
+at each port is wire and buffering only. Revision B's tighter budgets then
+cost only wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Interface
+     - Budget A
+     - Budget B
+     - Time left inside (A)
+   * - Request input
+     - 429 ps
+     - 429 ps
+     - 610 ps to the capture flops
+   * - Resolve input
+     - 482 ps
+     - 590 ps
+     - 557 ps
+   * - Response output
+     - 450 ps
+     - 536 ps
+     - 589 ps from the clock
+   * - ``resolve_ready`` output
+     - 482 ps
+     - 482 ps
+     - 557 ps, one AND gate included
+   * - Ring ports
+     - 10 ns
+     - 10 ns
+     - half the ring period
+
+Tables
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 14 42
+
+   * - Table
+     - Store
+     - Rows x bits
+     - Row content
+   * - Weights, one per table
+     - fakeregfile_128x64
+     - 128 x 64
+     - eight signed weights, one per slot, held in -127 to +127
+   * - Local histories
+     - fakeregfile_128x64
+     - 128 x 64
+     - eight 8-bit slot histories
+   * - gshare
+     - fakeregfile_64x64
+     - 64 x 64
+     - per slot byte, four 2-bit counters
+   * - Choosers
+     - fakeregfile_64x64
+     - 64 x 64
+     - per slot byte, four 2-bit counters
+   * - Local counters
+     - flops, eight banks
+     - 8 x 256 x 2
+     - one 2-bit counter per entry
+
+The weights are held in -127 to +127, so a negated weight never leaves the
+8-bit range. A pair sum then needs 9 bits and a slot sum of eight weights
+11 bits (at most 1016 in magnitude), and neither can overflow.
+
+Histories and call-context stack
+--------------------------------
+
+Global history (32 bits) and path history (16 bits) are speculative, and
+every update is made in the index stage from the request stream, where it
+is known. The bit shifted in for the previous block is 1 when the new
+request is not the previous block's sequential successor. That is the
+direction that fetch actually took. The call-context stack pushes a
+signature of the block address on a call and pops on a return, as in the
+call-aliasing study (Neural network branch predictor reducing function call
+branch aliasing, section 3), and its top signature is XORed into every
+weight index. The top entry is kept in a register, so the index path never
+reads the stack through the pointer mux.
+
+A mispredicted resolve restores, from its metadata, the histories and the
+stack state that indexed the mispredicted block. It then replays the
+resolved branch's own call or return, because the corrected path did
+execute it, and makes the resolved direction the block's history bit for
+the next request. Every speculative update happens in the index stage, so
+no request already past it changes the state again.
+
+The request interface carries no redirect, and only fetch knows which slots
+hold branches. The predictor therefore cannot tell which requests fetch
+discards. Such requests stay in the speculative state until the next
+mispredict restore, which costs accuracy but not correctness (see the
+integration notes).
+
+Training
+--------
+
+Resolves enter a queue with valid/ready. Fetch always wins the read ports,
+and a training issues only in an index cycle with no request. At most one
+training issues in any four consecutive cycles. A training that issues in
+cycle *c* writes at the end of cycle *c+4*, so the next training, which
+issues in *c+4* at the earliest, reads rows that already hold the older
+result. The one read that meets the write on the same edge takes the bytes
+from the write registers instead of the macro. Two trainings of one row
+therefore give the same result as training one resolve at a time, and the
+result does not depend on the macro's behaviour when a read and a write
+meet on one row.
+
+The plan first called for each training to take the results of every older
+training still in flight. Serializing the trainings gives the same result
+with one forward path instead of a sum correction for every pair of
+trainings in flight. It costs throughput only when idle cycles come closer
+together than four cycles, which the throughput target does not need (see
+below).
+
+A request indexed in cycle *c+4* or later sees the training, and a request
+indexed earlier does not. The perceptron, gshare, local and chooser rules
+are those of the interface specification. The chooser trains on the
+component directions recorded in the metadata, because the local history
+may have moved on by the time a loop branch resolves. The local counter
+trained is the one that the re-read local history selects.
+
+Throughput
+~~~~~~~~~~
+
+With requests in three cycles of four there is one idle cycle in four, and
+each can take a training, since the trainings are four cycles apart. That
+is a training rate of 1/4 against a resolve rate of 1/5, so the queue
+drains and ``resolve_ready`` never falls. With a request in every cycle,
+training waits and ``resolve_ready`` falls once eight resolves are held.
+The resolve accepted on the edge where it falls is kept in a ninth entry.
+Nothing is lost.
+
+``resolve_ready`` is a flop output. Its next value is computed from the
+count held in the current cycle, the training issued in it, and the
+current value of ``resolve_ready`` itself, which stands for the transfer
+that may complete at the coming edge. The capture flops cannot hold, so the
+ninth entry is what makes this one-cycle-late ready safe.
+
+Sweep
+~~~~~
+
+After the core reset is released, a 256-cycle sweep writes every row of
+every macro and every local counter to its initial value. The local counter
+banks are 256 entries deep and each bank takes one write a cycle, so they
+set the sweep's length. During the sweep, requests are answered with every
+slot not taken and not confident, and ``resolve_ready`` stays low.
+
+Register ring
+-------------
+
+A node on the core's register ring, clocked by ``ring_clk``, holds the
+enables, the training threshold and copies of the event counters. Settings
+cross to the core clock by a four-phase request and acknowledge handshake
+on two-flop synchronizers, with the data held stable in a register that
+only the handshake loads (a qualified crossing). Counters are copied into a
+held snapshot in the core and read back the same way. Held data has no
+reset, so a reset on one side never changes it under the other side's
+capturing edge.
+
+A ring reset alone returns the ring registers to their reset values and
+sends them to the core as one update. A core reset alone clears the core
+state and runs the sweep again, and the core serves no crossing request
+until the sweep has ended. Its 256 cycles (274 ns) exceed the time that the
+ring needs to finish a capture already under way and withdraw its request,
+so a handshake broken by a core reset never loads a half-old snapshot. When
+the ring sees the core running again, it resends its settings.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` and ``ring_clk`` are asynchronous. Each reset is asserted
+asynchronously at two asynchronous-clear flops and released through them.
+Their output then passes two ordinary flops of the same domain, and that
+delayed reset drives every synchronous reset, every reset-opened clock gate
+and the two AND gates on ``resolve_ready`` and ``ring_out_valid``. No
+asynchronous edge therefore reaches a live output or the data input of a
+synchronous flop inside its setup window. Every flop but the four
+asynchronous ones has a synchronous reset or none, so it maps to a scan flop
+(ASAP7 has no scan flop with an asynchronous reset).
+
+In shift mode ``scan_enable`` is 1, both clocks run at 10 ns from the
+tester and the reset pins are held inactive. There are eight chains, seven
+on ``core_clk`` and one on ``ring_clk``. No chain mixes domains or ends on a
+synchronizer's first stage. The four reset synchronizer flops are the only
+unscanned flops. The scan ports stand in the RTL with the outputs tied low,
+and the flow swaps and stitches the flops.
+
+Clock gates (ICG cells behind the ``clock_gate`` wrapper, test enable on
+``scan_enable``) gate each local-counter bank, each queue entry, the wide
+pipeline banks and the counters. A gate whose bank has a reset is also
+opened by that reset, or the bank would keep its old or random value.
+
+The clock tree is built from LVT buffers with the M5 wire model and its
+root near the die centre. An RVT tree was estimated at about 365 ps of
+insertion delay against the 350 ps limit, and the LVT tree is planned at
+300 ps. The macros' clock pins hang on the register tree, so the macro
+read and the index path both see the flops' clock.
+
+Floorplan
+---------
+
+The outline is set from the first synthesis at 48 % starting utilization,
+counted over the core less the keep-out with the scan-replaced netlist, as a
+3:2 rectangle with the long side north. The keep-out for the core's droop
+detector takes the north-east corner, a fifth of the width and a third of
+the height, as a hard placement blockage with M1 to M4 blocked and no
+rails. It is 1/15 of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Contents
+   * - North band
+     - Request and response flops under their pins, the index unit with
+       histories and call stack in the middle, the final adder stage and
+       select, west of the keep-out.
+   * - Macro row
+     - Eleven macros, R0 and MY so that their pins face 10 to 12 um
+       channels. Weight tables in facing pairs from the west, then local
+       history, gshare and chooser at the east end. The lane logic sits in
+       the channels.
+   * - South band
+     - Training queue and sequencer in the middle, local counter banks
+       spread along the band beside the local-history macro's channel,
+       ring node, crossings and reset synchronizers in the west beside
+       their pins. A 5 um lane along the east half of the south edge is
+       kept free of cells by a soft blockage, for revision B's repeaters.
+
+Each pair of weight macros faces one channel, where the lane logic negates,
+adds the pair per slot and forms the byte-masked write. Only the indexes,
+the training controls and 8 x 9-bit partial sums cross the row. The macros
+are 8.36 um wide, so eleven of them with six channels of 11 um take about
+158 um, which must stay within 90 % of the die width. If the outline comes
+out narrower, the chooser moves to the south band.
+
+Pins by edge, revision A:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge
+     - Ports
+   * - North, west four-fifths
+     - ``request_*``, ``response_*``
+   * - West
+     - ``resolve_*``
+   * - South, west half
+     - ``ring_*``, ``scan_*``, clocks and resets, with ``core_clk`` at the
+       east end, nearest the die centre
+
+In revision B the resolve ports move to the east half of the south edge.
+
+Power
+-----
+
+Rails are on M1 with M2 followpins. Straps on M5 and M6 run over the logic
+and the macros, whose supply pins are on M4. A mesh on M8 and M9 is fed
+from the top, with the block's supply pins on M9. Signals use M1 to M7
+only. The keep-out gets no M1 to M4 supply shapes.
+
+Static drop is held to 2 % of the supply on each rail, with each 128 x 64
+macro at 1.4 mW and each 64 x 64 macro at 0.9 mW, which is 14.4 mW for the
+eleven. On the row's area of about 160 x 34 um that is about 2.7 W/mm2
+before any logic is counted.
+A single feed point per bump was measured on this kit at 2.7 % drop at
+1.6 W/mm2, so each feed is modelled as the M9 strap segments under a bump
+pad, at the bump pitch given in the integration notes, and the M8 and M9
+mesh is densest over the row.
+
+Threshold voltages
+------------------
+
+Logic is RVT by default, with LVT on the clock tree and on critical paths.
+SLVT is held to at most 25 % of the cells.
