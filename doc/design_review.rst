@@ -35,9 +35,9 @@ First review
        row X before the first writes, so both write from the old weights
        and local history, and one update is lost.
      - high
-     - Trainings issue at least four cycles apart, so each reads after the
-       older one has written. The read on the edge of the write takes the
-       write registers' bytes.
+     - Each training takes the results of every older training in flight
+       on the same row and byte. The read on the edge of a write takes a
+       copy of the last write instead of the macro.
      - bench runs ``same_row``, ``random``
    * - R3
      - ``core_rst_n`` falls while ``resolve_valid`` and ``resolve_ready``
@@ -151,10 +151,10 @@ at the cause.
        and trains a second time. Trained one at a time it would see 28 and
        leave the weights alone.
      - high
-     - Trainings are serialized: the next issues no earlier than the
-       cycle in which the older one writes, and the one read on the write
-       edge is forwarded. The younger sum is then formed from the updated
-       weights.
+     - The younger training's sum is corrected at its decision by the
+       weight changes of every older training in flight that shares a row
+       and byte, saturation included, and its new bytes start from the
+       older training's new bytes.
      - bench runs ``same_row``, ``random``
    * - S2
      - With the queue at seven and a request every cycle, resolve R8
@@ -199,9 +199,89 @@ at the cause.
        block's signature and a resolved return pops.
      - bench run ``restore``
 
-Changes after review
---------------------
+Review of the changed plan
+--------------------------
 
-The serialization of trainings (S1, R2) replaced the plan's forwarding
-between every pair of trainings in flight. The changed plan has not yet
-been given to a fresh reviewer.
+The specification and interface, as changed after the first two reviews,
+were given with the requirements to a reviewer who had no part in them. At
+that time trainings were spaced four cycles apart instead of forwarded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Every aligned group of four cycles holds three requests, but the idle
+       cycles fall in pairs (cycles 3 and 4, 11 and 12). With trainings
+       four cycles apart only one of each pair takes a training, which is
+       one every eight cycles against a resolve every five, and
+       ``resolve_ready`` falls after about 90 cycles.
+     - high
+     - Trainings issue in consecutive idle cycles, with forwarding between
+       trainings in flight as in R2 and S1.
+     - bench run ``workload``, whose idle cycle falls at a random place in
+       each group of four
+   * - T2
+     - The requirements accept six to ten weight tables, but the metadata
+       layout fits only eight, and the history fold is not defined beyond
+       table 7.
+     - medium
+     - None in the design. Nine and ten tables are rejected at
+       elaboration, and the specification says what they would need. The
+       measured cell count sets ``TABLES`` within six to eight.
+     - sizing run record
+   * - T3
+     - A restore that replays a call forms the pushed signature from
+       address bits, which adds three terms in front of the index fold, and
+       one that replays a return reads the stack through the pointer mux,
+       both on the index path.
+     - medium
+     - The pushed signature is the metadata's local-history row, straight
+       from a flop. The replayed pop reads a copy of the stack kept
+       rotated by one entry. The stage budget names both.
+     - placement timing run
+   * - T4
+     - ``resolve_ready`` passed an AND gate with the second ordinary reset
+       flop, so it stayed high through the cycle after *E'(1)*, and a
+       resolve was accepted at *E'(2)*, the edge at which the internal
+       reset asserts.
+     - medium
+     - The AND gate takes the first ordinary reset flop, so
+       ``resolve_ready`` and ``ring_out_valid`` are low from *E'(1)*.
+     - bench runs ``core_reset``, ``ring_reset``
+   * - T5
+     - With a request in every cycle the queue fills, and a mispredicted
+       resolve waits for ``resolve_ready``. Fetch is already redirected, so
+       the correct-path blocks are indexed from the wrong history, and the
+       late restore then rolls back their updates.
+     - medium
+     - A mispredicted resolve restores from the first edge at which it is
+       offered, whether or not it is accepted, and not again when it is
+       accepted.
+     - bench runs ``queue_full``, ``restore``
+   * - T6
+     - In revision B the resolve pins move to the east half of the south
+       edge, but ``resolve_ready`` keeps its 482 ps budget from a flop that
+       may move only 10 um.
+     - medium
+     - Open. The revision A placement is to put the ready flop and its AND
+       gate in the south-west, near the west end of revision B's pin span.
+     - revision B ECO (not run yet)
+   * - T7
+     - The requirements ask for a queue eight deep, and the rule lets nine
+       resolves be held.
+     - low
+     - None. ``resolve_ready`` falls once eight are held, and the ninth
+       entry takes the resolve accepted on that edge, as S2 requires.
+     - bench run ``queue_full``
+   * - T8
+     - The power density over a macro's own footprint is about 5 W/mm2,
+       1.8 times the row average used in the plan.
+     - low
+     - The straps over the macros are sized for the footprint figure.
+     - sign-off ``ir`` check (not run yet)

@@ -71,7 +71,8 @@ Ports
      - out
      - 1
      - core
-     - Response for the request sampled five edges earlier.
+     - Response in cycle *j* for the request sampled at *E(j-4)*, which
+       was offered five cycles earlier.
    * - ``response_taken``
      - out
      - 8
@@ -141,8 +142,8 @@ Ports
      - Scan chain outputs. Tied low in the RTL; the flow stitches the
        chains.
 
-Timing budgets at the ports (functional mode) are in the specification's
-constraints section. Every input except the resets is sampled by a flop with
+Timing budgets at the ports (functional mode) are in the specification,
+section Port budgets. Every input except the resets is sampled by a flop with
 no logic in front of it, and every output except ``resolve_ready`` and
 ``ring_out_valid`` comes straight from a flop. Those two pass one AND gate
 with their domain's internal reset.
@@ -153,16 +154,18 @@ Resets
 Each reset pin is synchronized to its own clock. Let *E'(1)* be the first
 edge of the domain's clock after its reset pin falls. The internal reset of
 the domain is asserted from *E'(2)* and released four edges after the pin
-rises. ``resolve_ready`` (or ``ring_out_valid``) is low from *E'(2)*, every
-other output flop is cleared at *E'(3)*, and an input sampled at *E'(2)* or
-later is ignored until the release. A request sampled before *E'(2)* whose
-response has not left by *E'(3)* gets none, and a resolve accepted before
-*E'(2)* is dropped by the reset.
+rises. ``resolve_ready`` (or ``ring_out_valid``) is low from *E'(1)*, so the
+last resolve that can be accepted is sampled at *E'(1)*, and it is then
+dropped by the reset. Every other output flop is cleared at *E'(3)*, and an
+input sampled at *E'(2)* or later is ignored until the release. A request
+sampled before *E'(2)* whose response has not left by *E'(3)* gets none.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-Let *E(1)* be the first ``core_clk`` edge after ``core_rst_n`` rises.
+Let *E(1)* be the first ``core_clk`` edge at which the first synchronizer
+flop captures the risen ``core_rst_n`` (the first edge after the rise, or
+the next one if the rise falls inside that edge's setup window).
 
 .. list-table::
    :header-rows: 1
@@ -170,9 +173,11 @@ Let *E(1)* be the first ``core_clk`` edge after ``core_rst_n`` rises.
 
    * - Edge or cycle
      - What happens
-   * - *E'(2)*, the second edge after the pin falls
-     - Internal core reset asserted. ``resolve_ready`` low. Requests are
-       ignored and get no response.
+   * - *E'(1)*, the first edge after the pin falls
+     - ``resolve_ready`` low.
+   * - *E'(2)*
+     - Internal core reset asserted. Requests are ignored and get no
+       response.
    * - *E'(3)*
      - ``response_valid`` low, and every flop with a reset cleared.
    * - While internal reset is asserted
@@ -200,10 +205,11 @@ THRESHOLD. Counters restart from zero.
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-Let *R(1)* be the first ``ring_clk`` edge after ``ring_rst_n`` rises. The
+Let *R(1)* be the first ``ring_clk`` edge at which the first synchronizer
+flop captures the risen ``ring_rst_n``. The
 internal ring reset is released at *R(4)*. A packet sampled at *R(4)* or
-later is taken. ``ring_out_valid`` is low from the second edge after the
-pin falls until the first packet leaves. CONTROL and THRESHOLD return to their reset
+later is taken. ``ring_out_valid`` is low from the first edge after the pin
+falls until the first packet leaves. CONTROL and THRESHOLD return to their reset
 values and are sent to the core as one settings update. The counter copies
 read back as zero until the next snapshot. The core keeps running, and keeps
 the settings it had until the update arrives.
@@ -358,9 +364,7 @@ Resolve
    * - [166:165]
      - kind of the resolved branch itself: 00 other, 01 call, 10 return,
        11 treated as 00
-   * - [187:167]
-     - address bits [25:5] of the block that holds the branch
-   * - [191:188]
+   * - [191:167]
      - reserved, ignored
 
 Acceptance and ``resolve_ready``
@@ -378,26 +382,36 @@ entry. No accepted resolve is ever lost.
 Mispredict restore
 ~~~~~~~~~~~~~~~~~~
 
-A resolve accepted at *E(k)* with bit 164 set restores in cycle *k*, before
-the request indexed in cycle *k* (if any) is indexed:
+A resolve is *offered* at *E(k)* when ``resolve_valid`` is sampled high at
+*E(k)*. Once offered it must stay offered, unchanged, until it is accepted.
+A resolve with bit 164 set restores in cycle *k* after the first edge *E(k)*
+at which it is offered, whether or not that edge accepts it, and not again
+when a later edge accepts it. The restore comes before the request indexed
+in cycle *k* (if any) is indexed:
 
 1. *G* and *P* from the metadata, *SP* from the metadata, and entry *SP*
    and *TOP* from the metadata's signature.
-2. A resolved call pushes sig of bits [187:167]; a resolved return pops.
+2. A resolved call pushes the metadata's local-history row, which is the
+   signature of the resolved branch's block. A resolved return pops.
 3. *D* = outcome bit, *Dv* = 1.
 
-*N* is not changed by the restore.
+*N* is not changed by the restore. Only the pointer and the top entry are
+restored, so a deeper entry that a wrong path overwrote stays as it is.
+A resolve is *first offered* at *E(k)* when it is offered at *E(k)* and,
+at *E(k-1)*, ``resolve_valid`` was low, or a resolve was accepted, or the
+internal core reset was asserted in cycle *k-1*. An offer at an edge that
+begins a cycle of internal core reset restores nothing.
 
 Training
 ~~~~~~~~
 
 Resolves are trained in the order accepted. A training *issues* in cycle
 *c* when, in cycle *c*, the queue holds a resolve accepted at *E(c-1)* or
-earlier, no request is indexed, the sweep is over, and no training issued in
-cycles *c-3* to *c-1*. A request always wins. If CONTROL.training is 0 in
-cycle *c*, the resolve is removed and nothing is written, and it still
-counts as an issued training for the spacing rule. Otherwise, for
-slot *s* and outcome *o*, all at the indexes in the metadata:
+earlier, no request is indexed and the sweep is over. Trainings may issue
+in consecutive cycles. A request always wins. If CONTROL.training is 0 in
+cycle *c*, the resolve is removed and nothing is written. Otherwise, for
+slot *s* and outcome *o*, all at the indexes in the metadata and with the
+tables in their state after every older training:
 
 * The perceptron sum *y(s)* is recomputed from the tables, with *x(t)* =
   bit *t* of the metadata's *G*. When *y(s)* >= 0 differs from *o*, or
@@ -415,9 +429,9 @@ THRESHOLD is taken from cycle *c+3*. Every table write of the training
 lands at *E(c+5)*.
 
 A training that issues in cycle *c* is *visible* to every request indexed
-in cycle *c+4* or later and to every later training, and to no request
-indexed before cycle *c+4*. The result is the same as training one
-resolve at a time, in order.
+in cycle *c+4* or later and to every later training, even one that issues
+in cycle *c+1*, and to no request indexed before cycle *c+4*. The result
+is the same as training one resolve at a time, in order.
 
 Initial values written by the sweep: weights 0, local histories 0, gshare
 counters 1, choosers 2, local counters 1.
@@ -507,7 +521,8 @@ Registers
      - TRAININGS
      - ro
      - 0
-     - trainings that changed the perceptron weights
+     - trainings whose perceptron update condition held, whether or not
+       saturation left every weight unchanged
 
 The counters are 32 bits, wrap, and are cleared by a core reset. Each
 counts its events in the core cycle in which they happen, while
@@ -566,7 +581,8 @@ second synchronizer flops, which have no reset.
        ``settings_request`` = 0.
    * - ring
      - ``snapshot_pending`` is set by a served write to 0x03 with bit 0 set,
-       and cleared when a snapshot request is raised. When
+       and cleared when a snapshot request is raised, unless also set in
+       that cycle. It is 0 after a ring reset. When
        ``snapshot_pending`` and not ``snapshot_request`` and not
        ``snapshot_ack_seen``: ``snapshot_request`` = 1.
    * - ring
@@ -611,11 +627,15 @@ Where requests meet
      - The prediction sees the training when indexed in cycle *c+4* or
        later, else not. Never a mixture.
    * - Two trainings of one row
-     - Trained in order. The second reads the first's writes, so the
-       result equals training them one at a time.
+     - Trained in order, also when they issue in consecutive cycles. The
+       second sees the first's writes, so the result equals training them
+       one at a time.
    * - Restore against a request in the same cycle
      - The restore is applied first and the request is indexed with the
        restored state and *D*.
+   * - Mispredicted resolve offered while ``resolve_ready`` is low
+     - It restores after the edge at which it is first offered, and not
+       again when it is accepted.
    * - Restore against a training
      - Independent: the restore changes only the index state.
    * - Request against training issue

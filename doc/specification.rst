@@ -47,9 +47,11 @@ the core clock is locked 2:1.
 
 ``TABLES`` may be 6, 7 or 8. The metadata has 154 used bits at eight
 tables. At nine or ten tables the weight indexes need 63 or 70 bits and
-the layout no longer fits 160 bits, so those sizes are rejected at
-elaboration. The value is set from the cell count of the first synthesis
-(see the run records).
+the layout no longer fits 160 bits. Those sizes would need the chooser
+index and the local-history row dropped from the metadata (both can be
+formed again from other fields), a history fold defined beyond 32 bits and
+a second macro row, so they are rejected at elaboration. The value is set
+from the cell count of the first synthesis (see the run records).
 
 Pipeline
 --------
@@ -100,8 +102,13 @@ takes about 50 ps of cell and wire delay. The read stage is the tightest.
 It starts at the macro's clock-to-data time of 218 ps on the typical-only
 view, which the 10 % derate makes 240 ps, and then passes the forward mux,
 the negation, a 9-bit add and a flop setup. The index stage carries the
-restore mux, the history shift and a fold of up to twelve terms, and then
-drives eleven macro address pins, whose setup is 50 ps (55 ps derated).
+restore mux, the comparison of the block number with the previous block's
+successor (kept precomputed in a register), the history shift and a fold of
+up to twelve terms, and then drives eleven macro address pins, whose setup
+is 50 ps (55 ps derated). A restore that replays a return reads the stack
+entry below the restored pointer. That read goes through a copy of the
+stack kept rotated by one entry, so it needs no decrement, and it is the
+only place where the index path reads the stack array.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -109,7 +116,9 @@ Port budgets
 Every budget-bearing input is captured by a flop with no logic in front of
 it and every budget-bearing output comes from a flop, so the remaining time
 at each port is wire and buffering only. Revision B's tighter budgets then
-cost only wire.
+cost only wire. Port delays count from the mean clock arrival at the
+registers, so the insertion delay of the tree cancels, and the time left
+inside is counted from the flop's clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -190,11 +199,17 @@ branch aliasing, section 3), and its top signature is XORed into every
 weight index. The top entry is kept in a register, so the index path never
 reads the stack through the pointer mux.
 
-A mispredicted resolve restores, from its metadata, the histories and the
-stack state that indexed the mispredicted block. It then replays the
-resolved branch's own call or return, because the corrected path did
-execute it, and makes the resolved direction the block's history bit for
-the next request. Every speculative update happens in the index stage, so
+A mispredicted resolve restores, from its metadata, the histories, the
+stack pointer and the top signature that indexed the mispredicted block.
+It then replays the resolved branch's own call or return, because the
+corrected path did execute it, and makes the resolved direction the block's
+history bit for the next request. The pushed signature is the block's
+address fold, which the metadata already holds as the local-history row.
+Deeper stack entries that a wrong path overwrote are not restored, which
+costs accuracy only. The restore acts from the first cycle in which the
+resolve is offered, even while ``resolve_ready`` is low, because fetch has
+already been redirected and the correct-path requests must be indexed from
+the restored state. Every speculative update happens in the index stage, so
 no request already past it changes the state again.
 
 The request interface carries no redirect, and only fetch knows which slots
@@ -207,22 +222,28 @@ Training
 --------
 
 Resolves enter a queue with valid/ready. Fetch always wins the read ports,
-and a training issues only in an index cycle with no request. At most one
-training issues in any four consecutive cycles. A training that issues in
-cycle *c* writes at the end of cycle *c+4*, so the next training, which
-issues in *c+4* at the earliest, reads rows that already hold the older
-result. The one read that meets the write on the same edge takes the bytes
-from the write registers instead of the macro. Two trainings of one row
+and a training issues in any index cycle with no request, also in
+consecutive cycles. A training that issues in cycle *c* writes at the end
+of cycle *c+4*, so up to three older trainings can still be in flight when
+a training reads its rows. Each training therefore takes the results of
+every older training in flight on the same row and byte of each table:
+
+* local histories, gshare and chooser bytes, and local counters at its
+  read, because the older training's new values do not depend on its
+  decision and are known one cycle after the older training's own read;
+* perceptron weights at its decision, where its sum is corrected by the
+  weight changes of each older training that shares a row and byte, with
+  saturation included, and its new bytes start from the older training's
+  new bytes.
+
+The one read that meets a write on the same edge takes the bytes from a
+copy of the last write instead of the macro. Two trainings of one row
 therefore give the same result as training one resolve at a time, and the
 result does not depend on the macro's behaviour when a read and a write
-meet on one row.
-
-The plan first called for each training to take the results of every older
-training still in flight. Serializing the trainings gives the same result
-with one forward path instead of a sum correction for every pair of
-trainings in flight. It costs throughput only when idle cycles come closer
-together than four cycles, which the throughput target does not need (see
-below).
+meet on one row. Spacing the trainings four cycles apart instead was
+rejected, because then two adjacent idle cycles can take only one training,
+and a request pattern of three in four with its idle cycles paired gives a
+training every eight cycles against a resolve every five.
 
 A request indexed in cycle *c+4* or later sees the training, and a request
 indexed earlier does not. The perceptron, gshare, local and chooser rules
@@ -234,10 +255,10 @@ trained is the one that the re-read local history selects.
 Throughput
 ~~~~~~~~~~
 
-With requests in three cycles of four there is one idle cycle in four, and
-each can take a training, since the trainings are four cycles apart. That
-is a training rate of 1/4 against a resolve rate of 1/5, so the queue
-drains and ``resolve_ready`` never falls. With a request in every cycle,
+With requests in three cycles of four there is one idle cycle in four,
+wherever it falls, and each idle cycle can take a training. That is a
+training rate of 1/4 against a resolve rate of 1/5, so the queue drains and
+``resolve_ready`` never falls. With a request in every cycle,
 training waits and ``resolve_ready`` falls once eight resolves are held.
 The resolve accepted on the edge where it falls is kept in a ninth entry.
 Nothing is lost.
@@ -312,8 +333,9 @@ Floorplan
 ---------
 
 The outline is set from the first synthesis at 48 % starting utilization,
-counted over the core less the keep-out with the scan-replaced netlist, as a
-3:2 rectangle with the long side north. The keep-out for the core's droop
+counted as the area of the standard cells and the macros over the core less
+the keep-out, with the scan-replaced netlist, as a 3:2 rectangle with the
+long side north. The keep-out for the core's droop
 detector takes the north-east corner, a fifth of the width and a third of
 the height, as a hard placement blockage with M1 to M4 blocked and no
 rails. It is 1/15 of the core.
@@ -345,7 +367,8 @@ adds the pair per slot and forms the byte-masked write. Only the indexes,
 the training controls and 8 x 9-bit partial sums cross the row. The macros
 are 8.36 um wide, so eleven of them with six channels of 11 um take about
 158 um, which must stay within 90 % of the die width. If the outline comes
-out narrower, the chooser moves to the south band.
+out narrower, the chooser moves to the south band. The row extends east of
+0.8 W, so its top edge stays below the keep-out, which begins at 2/3 H.
 
 Pins by edge, revision A:
 
@@ -377,10 +400,13 @@ Static drop is held to 2 % of the supply on each rail, with each 128 x 64
 macro at 1.4 mW and each 64 x 64 macro at 0.9 mW, which is 14.4 mW for the
 eleven. On the row's area of about 160 x 34 um that is about 2.7 W/mm2
 before any logic is counted.
-A single feed point per bump was measured on this kit at 2.7 % drop at
-1.6 W/mm2, so each feed is modelled as the M9 strap segments under a bump
-pad, at the bump pitch given in the integration notes, and the M8 and M9
-mesh is densest over the row.
+Over a macro's own footprint the density is about 5 W/mm2 for a 128 x 64
+macro, so the M5 and M6 straps and their vias over each macro are sized for
+that figure rather than the row average. A single feed point per bump was
+measured on this kit at 2.7 % drop at 1.6 W/mm2, so each feed is modelled
+as the M9 strap segments under a bump pad, at the bump pitch given in the
+integration notes, and the M8 and M9 mesh is densest over the row. The 2 %
+limit is the block's own, from the bumps to the cells and macro pins.
 
 Threshold voltages
 ------------------
