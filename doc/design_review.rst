@@ -231,10 +231,12 @@ that time trainings were spaced four cycles apart instead of forwarded.
        layout fits only eight, and the history fold is not defined beyond
        table 7.
      - medium
-     - None in the design. Nine and ten tables are rejected at
-       elaboration, and the specification says what they would need. The
-       measured cell count sets ``TABLES`` within six to eight.
-     - sizing run record
+     - The metadata no longer holds the chooser index, which equals the
+       gshare index XOR the low history bits, so ten tables fit 160 bits.
+       Tables 8 and 9 fold a rotated copy of the global history. The
+       measured cell count set ``TABLES`` to 10, and gshare and the chooser
+       moved to the south band to keep the row within the die.
+     - sizing run record; bench runs at ten tables
    * - T3
      - A restore that replays a call forms the pushed signature from
        address bits, which adds three terms in front of the index fold, and

@@ -259,9 +259,12 @@ Hash functions (XOR of equal-width fields, ``^``):
      - f8 = *a*[12:5] ^ *a*[20:13] ^ *a*[28:21]
    * - signature sig(A)
      - f7 of that block's address
-   * - history fold of table *t*
+   * - history fold of table *t*, *t* up to 7
      - h7(*t*) = XOR of the 7-bit fields of *G*[4t+3:0], zero-extended at the
        top to a multiple of 7 bits
+   * - history fold of tables 8 and 9
+     - h7(8) is the same fold of {*G*[27:0], *G*[31:28]}, and h7(9) of
+       {*G*[23:0], *G*[31:24]}
    * - path fold
      - p7 = *P*[6:0] ^ *P*[13:7] ^ {5'b0, *P*[15:14]}
    * - weight index of table *t*
@@ -271,7 +274,8 @@ Hash functions (XOR of equal-width fields, ``^``):
    * - gshare index, 8 bits
      - f8 ^ *G*[7:0]; row = bits [7:2], counter select = bits [1:0]
    * - chooser index, 8 bits
-     - f8; row = bits [7:2], counter select = bits [1:0]
+     - f8; row = bits [7:2], counter select = bits [1:0]. It equals the
+       gshare index XOR *G*[7:0], so the metadata does not hold it.
 
 Table *t* uses history bit *x(t)* = *G*[t] of the new *G* as its sign: its
 weights are added where *x(t)* is 1 and subtracted where it is 0.
@@ -291,7 +295,8 @@ The tables are read in their state after every training that is
 *visible* to the request (see Training). For slot *s* (0 to 7):
 
 * Perceptron sum *y(s)* = sum over tables of +w or -w by *x(t)*, where w is
-  the signed byte *s* of the table's row. *y(s)* lies in -1016 to +1016.
+  the signed byte *s* of the table's row. *y(s)* lies within
+±127·TABLES (±1270 at ten tables).
 * The perceptron is confident when CONTROL.perceptron is 1 and
   \|*y(s)*\| > THRESHOLD. Then the slot is taken when *y(s)* >= 0.
 * Otherwise the chooser counter of byte *s* (at the chooser index's row
@@ -320,15 +325,13 @@ Metadata
    * - Bits
      - Field
    * - [7t+6 : 7t]
-     - weight index of table *t*, for *t* below TABLES (8)
-   * - [61 : 7·TABLES]
-     - zero
-   * - [68:62]
+     - weight index of table *t*, for *t* below TABLES (10)
+   * - [69 : 7·TABLES]
+     - zero (no bits at ten tables)
+   * - [76:70]
      - local-history row
-   * - [76:69]
-     - gshare index
    * - [84:77]
-     - chooser index
+     - gshare index
    * - [116:85]
      - *G* after step 3
    * - [132:117]

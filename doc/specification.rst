@@ -26,7 +26,7 @@ Names and sizes
    * - Item
      - Value
    * - Top module
-     - ``predictor``, parameter ``TABLES`` (number of weight tables, 8)
+     - ``predictor``, parameter ``TABLES`` (number of weight tables, 10)
    * - Clocks
      - ``core_clk`` 1.071 ns, ``ring_clk`` 20 ns, asynchronous; both 10 ns
        in shift mode
@@ -35,9 +35,9 @@ Names and sizes
    * - Modes
      - ``func`` and ``shift``
    * - SRAM macros
-     - ``fakeregfile_128x64`` for the weight tables and the local
+     - ``fakeregfile_128x64`` for the ten weight tables and the local
        histories, ``fakeregfile_64x64`` for gshare and the choosers, all
-       1R1W
+       1R1W, thirteen in all
    * - Ring packet width W
      - 44 bits, node number 5
 
@@ -45,13 +45,13 @@ The period of 1.071 ns is 933.7 MHz. It is at or above both the 933 MHz
 target and half of the 1866.5 MHz LPDDR4X-3733 interface clock, to which
 the core clock is locked 2:1.
 
-``TABLES`` may be 6, 7 or 8. The metadata has 154 used bits at eight
-tables. At nine or ten tables the weight indexes need 63 or 70 bits and
-the layout no longer fits 160 bits. Those sizes would need the chooser
-index and the local-history row dropped from the metadata (both can be
-formed again from other fields), a history fold defined beyond 32 bits and
-a second macro row, so they are rejected at elaboration. The value is set
-from the cell count of the first synthesis (see the run records).
+``TABLES`` may be 6 to 10 and is set to 10 from the cell count of the
+first synthesis and placement (see the run records). The metadata then
+uses all 160 bits. It does not hold the chooser index, because that index
+equals the gshare index XOR the low eight bits of the global history, both
+of which it holds. The tables beyond the eighth fold a rotated copy of the
+32-bit global history, since a history segment of four bits more per table
+would need more history than is kept.
 
 Pipeline
 --------
@@ -70,7 +70,7 @@ Pipeline
    * - *k*
      - index
      - Restore mux, history shift, XOR folds of address, histories and
-       caller signature into every index, read address to all eleven
+       caller signature into every index, read address to all thirteen
        macros. Metadata snapshot.
    * - *k+1*
      - read
@@ -79,8 +79,8 @@ Pipeline
        slot. gshare and chooser counters selected. Local-counter lookup.
    * - *k+2*
      - sum
-     - Remaining adder tree per slot, to an 11-bit sum. Component
-       directions added to the metadata.
+     - Remaining adder tree per slot, five pair sums to a 12-bit sum.
+       Component directions added to the metadata.
    * - *k+3*
      - select
      - Perceptron sign and confidence, chooser fallback, response flops.
@@ -104,7 +104,7 @@ view, which the 10 % derate makes 240 ps, and then passes the forward mux,
 the negation, a 9-bit add and a flop setup. The index stage carries the
 restore mux, the comparison of the block number with the previous block's
 successor (kept precomputed in a register), the history shift and a fold of
-up to twelve terms, and then drives eleven macro address pins, whose setup
+up to twelve terms, and then drives thirteen macro address pins, whose setup
 is 50 ps (55 ps derated). A restore that replays a return reads the stack
 entry below the restored pointer. That read goes through a copy of the
 stack kept rotated by one entry, so it needs no decrement, and it is the
@@ -182,8 +182,8 @@ Tables
      - one 2-bit counter per entry
 
 The weights are held in -127 to +127, so a negated weight never leaves the
-8-bit range. A pair sum then needs 9 bits and a slot sum of eight weights
-11 bits (at most 1016 in magnitude), and neither can overflow.
+8-bit range. A pair sum then needs 9 bits and a slot sum of ten weights
+12 bits (at most 1270 in magnitude), and neither can overflow.
 
 Histories and call-context stack
 --------------------------------
@@ -352,11 +352,12 @@ rails. It is 1/15 of the core.
        select, west of the keep-out.
    * - Macro row
      - Eleven macros, R0 and MY so that their pins face 10 to 12 um
-       channels. Weight tables in facing pairs from the west, then local
-       history, gshare and chooser at the east end. The lane logic sits in
-       the channels.
+       channels. The ten weight tables in facing pairs from the west, then
+       the local history at the east end. The lane logic sits in the
+       channels.
    * - South band
-     - Training queue and sequencer in the middle, local counter banks
+     - gshare and chooser macros below the middle of the row, training
+       queue and sequencer in the middle, local counter banks
        spread along the band beside the local-history macro's channel,
        ring node, crossings and reset synchronizers in the west beside
        their pins. A 5 um lane along the east half of the south edge is
@@ -364,10 +365,13 @@ rails. It is 1/15 of the core.
 
 Each pair of weight macros faces one channel, where the lane logic negates,
 adds the pair per slot and forms the byte-masked write. Only the indexes,
-the training controls and 8 x 9-bit partial sums cross the row. The macros
-are 8.36 um wide, so eleven of them with six channels of 11 um take about
-158 um, which must stay within 90 % of the die width. If the outline comes
-out narrower, the chooser moves to the south band. The row extends east of
+the training controls and 8 x 9-bit partial sums per pair cross the row.
+The macros are 8.36 um wide, so the eleven in the row with six channels of
+11 um take about 158 um, which must stay within 90 % of the die width.
+The plan placed gshare and the chooser at the east end of the row. With ten
+weight tables the row would then be about 180 um, wider than the die, so
+both move to the south band, where their counters feed the select stage
+through the middle of the row. The row extends east of
 0.8 W, so its top edge stays below the keep-out, which begins at 2/3 H.
 
 Pins by edge, revision A:
@@ -397,9 +401,9 @@ from the top, with the block's supply pins on M9. Signals use M1 to M7
 only. The keep-out gets no M1 to M4 supply shapes.
 
 Static drop is held to 2 % of the supply on each rail, with each 128 x 64
-macro at 1.4 mW and each 64 x 64 macro at 0.9 mW, which is 14.4 mW for the
-eleven. On the row's area of about 160 x 34 um that is about 2.7 W/mm2
-before any logic is counted.
+macro at 1.4 mW and each 64 x 64 macro at 0.9 mW, which is 17.2 mW for the
+thirteen. The eleven in the row give 15.4 mW, and on the row's area of
+about 160 x 34 um that is about 2.8 W/mm2 before any logic is counted.
 Over a macro's own footprint the density is about 5 W/mm2 for a 128 x 64
 macro, so the M5 and M6 straps and their vias over each macro are sized for
 that figure rather than the row average. A single feed point per bump was
