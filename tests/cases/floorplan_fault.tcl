@@ -1,0 +1,42 @@
+# Floorplan faults for the floorplan check
+
+# Write a copy of the placed database with three faults that the floorplan
+# check must report: a weight table turned to face away from its channel, a
+# request pin moved to the south edge, and the M3 blockage of the keep-out
+# removed.
+read_db $::env(PLACED_DB)
+set block [ord::get_db_block]
+
+# Turn the first mirrored weight table back to R0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {weight} [$inst getName]] && [$inst getOrient] eq "MY"} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+        $inst setPlacementStatus LOCKED
+        puts "floorplan_fault: [$inst getName] turned to R0"
+        break
+    }
+}
+
+# Move request_valid to the south edge
+set bpin [lindex [[$block findBTerm request_valid] getBPins] 0]
+set box [lindex [$bpin getBoxes] 0]
+set layer [$box getTechLayer]
+set width [expr {[$box xMax] - [$box xMin]}]
+set height [expr {[$box yMax] - [$box yMin]}]
+odb::dbBPin_destroy $bpin
+set bpin [odb::dbBPin_create [$block findBTerm request_valid]]
+odb::dbBox_create $bpin $layer 20000 0 [expr {20000 + $width}] $height
+$bpin setPlacementStatus PLACED
+puts "floorplan_fault: request_valid moved to the south edge"
+
+# Remove the keep-out's M3 blockage
+foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M3"} {
+        odb::dbObstruction_destroy $obstruction
+        puts "floorplan_fault: M3 blockage removed"
+        break
+    }
+}
+
+write_db $::env(FAULT_DB)
