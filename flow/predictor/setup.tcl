@@ -1,0 +1,64 @@
+# Predictor flow settings
+
+set design_name predictor
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+
+# Libraries
+# The first threshold voltage named gives the flops, taps and tie cells.
+# DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
+set place_vts {R L}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# Timing
+set corners {slow fast}
+set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
+set asynchronous_inputs {core_rst_n ring_rst_n scan_enable}
+set clock_wire_layer M5
+
+# Synthesis
+set synth_parameters [list TABLES $::env(TABLES)]
+set synth_vt R
+set synth_driver BUFx2_ASAP7_75t_R
+set synth_load_ff 3.9
+
+# ABC maps for a target below the period, because the SRAM read, the clock to
+# output and the uncertainty come out of every cycle that ABC does not see.
+set synth_target_ps 850
+set synth_abc_script flow/scripts/abc.script
+
+# Scan
+set scan_enable_port scan_enable
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+
+# Floorplan
+set core_utilization 0.48
+set aspect_ratio [expr {2.0 / 3.0}]
+set core_margin 1.08
+set keepout_fraction_x 0.2
+set keepout_fraction_y [expr {1.0 / 3.0}]
+set macro_channel 11.0
+set macro_row_fraction 0.36
+set macro_halo 2.0
+set tap_distance 25
+set repeater_lane_height 5.0
+
+# Power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.544 pitch 21.6 offset 2.0}
+set macro_strap_pitch 1.62
+set mesh_width 1.6
+set mesh_spacing 1.6
+set mesh_pitch 21.6
+set mesh_row_pitch 10.8
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set routing_adjustment 0.25
+
+# Placement
+set place_density 0.62
+set place_pad 1
