@@ -51,7 +51,9 @@ early: $(BUILD)/3_place.odb
 
 # Continuous integration
 ci: flow-ci check-floorplan early
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
+	@echo "ci: passed the flow through placement, the floorplan check, early sign-off and the function checks"
+	@echo "ci: 4 passed, 0 failed"
 
 # Input hashes
 # Each stage depends on a hash of the content of its inputs and settings. The

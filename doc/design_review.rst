@@ -224,8 +224,9 @@ that time trainings were spaced four cycles apart instead of forwarded.
      - high
      - Trainings issue in consecutive idle cycles, with forwarding between
        trainings in flight as in R2 and S1.
-     - bench run ``workload``, whose idle cycle falls at a random place in
-       each group of four
+     - bench run ``workload`` (idle cycle in a fixed place), and trainings
+       in consecutive cycles in ``same_row`` and ``random``; no bench run
+       yet measures ``resolve_ready`` under paired idle cycles
    * - T2
      - The requirements accept six to ten weight tables, but the metadata
        layout fits only eight, and the history fold is not defined beyond

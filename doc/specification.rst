@@ -374,6 +374,15 @@ both move to the south band, where their counters feed the select stage
 through the middle of the row. The row extends east of
 0.8 W, so its top edge stays below the keep-out, which begins at 2/3 H.
 
+At ten tables the scan netlist has 6,597 um2 of cells and 3,558 um2 of
+macros, which at 48 % over the core less the keep-out gives a die of
+187.11 x 124.74 um with a 1.08 um core margin. The keep-out then spans x
+149.69 to 187.11 um and y 83.16 to 124.74 um. The macro row runs from y
+45.36 to 78.96 um, flush with the east edge of the core, because centred it
+would leave less than 14 um at each end and rows that short beside a macro
+get no taps. gshare and the chooser face each other across a channel below
+the middle of the row, from y 12.96 um.
+
 Pins by edge, revision A:
 
 .. list-table::
