@@ -54,6 +54,7 @@ What `signoff` judged so far, on commit 43046ac's RTL and bench:
 | coverage | pass (bars of 90 % of lines and branches) |
 | mutants | pass, 4 survivors (below) |
 | `--early` on the placed database (sdc, constrained, exceptions, taps) | pass, SIGNOFF PARTIAL |
+| crossings, on the placed netlist (a trial configuration pointing `files.odb` at `3_place.odb`) | pass, 7 of 7 |
 
 Known weaknesses and open items:
 
