@@ -203,29 +203,46 @@ foreach inst $macros {
     }
 }
 set row [lsort -real -index 0 $row]
-set facing_faults {}
+set south {}
+foreach inst $macros {
+    if {abs([um [[$inst getBBox] yMin]] - $row_y) > 1.0} {
+        lappend south [list [um [[$inst getBBox] xMin]] $inst]
+    }
+}
+set south [lsort -real -index 0 $south]
+
+# Find what each macro's pin edge faces within its group
+proc facing {group} {
+    set faults {}
+    for {set i 0} {$i < [llength $group]} {incr i} {
+        set inst [lindex $group $i 1]
+        set box [$inst getBBox]
+        set orient [$inst getOrient]
+        if {$orient eq "MY"} {
+            set neighbour [lindex $group [expr {$i + 1}] 1]
+            set gap [expr {$neighbour eq "" ? 1e9 : [um [[$neighbour getBBox] xMin]] - [um [$box xMax]]}]
+        } elseif {$orient eq "R0"} {
+            set neighbour [lindex $group [expr {$i - 1}] 1]
+            set gap [expr {$neighbour eq "" ? 1e9 : [um [$box xMin]] - [um [[$neighbour getBBox] xMax]]}]
+        } else {
+            set gap -1
+        }
+        if {$gap < 10.0 || $gap > 12.0} {
+            lappend faults [format "%s %s faces %.1f um" [$inst getName] $orient $gap]
+        }
+    }
+    return $faults
+}
+
+set facing_faults [concat [facing $row] [facing $south]]
 set row_x0 1e9
 set row_x1 0.0
 set row_top 0.0
-for {set i 0} {$i < [llength $row]} {incr i} {
-    set inst [lindex $row $i 1]
-    set box [$inst getBBox]
+foreach entry $row {
+    set box [[lindex $entry 1] getBBox]
     set row_x0 [expr {min($row_x0, [um [$box xMin]])}]
     set row_x1 [expr {max($row_x1, [um [$box xMax]])}]
     set row_top [expr {max($row_top, [um [$box yMax]])}]
-    set orient [$inst getOrient]
-    if {$orient eq "MY"} {
-        set neighbour [lindex $row [expr {$i + 1}] 1]
-        set gap [expr {$neighbour eq "" ? 1e9 : [um [[$neighbour getBBox] xMin]] - [um [$box xMax]]}]
-    } elseif {$orient eq "R0"} {
-        set neighbour [lindex $row [expr {$i - 1}] 1]
-        set gap [expr {$neighbour eq "" ? 1e9 : [um [$box xMin]] - [um [[$neighbour getBBox] xMax]]}]
-    } else {
-        set gap -1
-    }
-    if {$gap < 10.0 || $gap > 12.0} {
-        lappend facing_faults [format "%s %s faces %.1f um" [$inst getName] $orient $gap]
-    }
 }
 set pairs_ok 1
 for {set i 0} {$i + 1 < [expr {$::env(TABLES)}]} {incr i 2} {
@@ -237,8 +254,8 @@ for {set i 0} {$i + 1 < [expr {$::env(TABLES)}]} {incr i 2} {
     }
 }
 report_item macro_row [expr {![llength $facing_faults] && $pairs_ok && [llength $row] >= $::env(TABLES) + 1}] \
-    [format "%d macros in the row of %d, weight tables in facing pairs %s, %d not facing a 10 to 12 um channel%s" \
-        [llength $row] [llength $macros] [expr {$pairs_ok ? "yes" : "no"}] [llength $facing_faults] \
+    [format "%d macros in the row and %d in the south band, weight tables in facing pairs %s, %d not facing a 10 to 12 um channel%s" \
+        [llength $row] [llength $south] [expr {$pairs_ok ? "yes" : "no"}] [llength $facing_faults] \
         [expr {[llength $facing_faults] ? " (first [lindex $facing_faults 0])" : ""}]]
 set row_width [expr {$row_x1 - $row_x0}]
 report_item row_width [expr {$row_width <= 0.9 * $die_width && $row_top <= $keepout_y0}] \
