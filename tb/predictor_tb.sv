@@ -32,6 +32,12 @@ module predictor_tb;
     logic [43:0] data;
   } ring_flight_t;
 
+  // A directed resolve offered after some cycles with no offer
+  typedef struct packed {
+    logic [7:0]   idle;
+    logic [191:0] data;
+  } paced_resolve_t;
+
   localparam logic [42:0] PROGRAM_BASE = 43'h000_0469_d2c0;
   localparam int PROGRAM_BLOCKS = 48;
   localparam int KEPT = 256;
@@ -151,6 +157,7 @@ module predictor_tb;
   // Stimulus state
   core_item_t    core_items [$];
   logic [191:0]  directed_resolves [$];
+  paced_resolve_t paced_resolves [$];
   ring_item_t    ring_items [$];
   ring_flight_t  ring_flight [$];
   fetch_mode_t   fetch_mode = FETCH_IDLE;
@@ -471,6 +478,14 @@ module predictor_tb;
       if (directed_resolves.size() > 0) begin
         data = directed_resolves.pop_front();
         offer = 1'b1;
+      end else if (paced_resolves.size() > 0) begin
+        if (paced_resolves[0].idle != 0) begin
+          paced_resolves[0].idle = paced_resolves[0].idle - 8'd1;
+        end else begin
+          data = paced_resolves[0].data;
+          void'(paced_resolves.pop_front());
+          offer = 1'b1;
+        end
       end else if (kept_total > 0) begin
         case (resolve_mode)
           RESOLVE_PERIODIC: offer = (core_cycle % resolve_period) == 0;
@@ -1577,15 +1592,32 @@ module predictor_tb;
     check_counters_against_traffic();
   endtask
 
-  // Request a prefix of 24 blocks, sequential or not, then a fixed suffix ending in the probed block
-  task automatic history_sequence(input logic sequential, input logic [42:0] suffix, output int index);
-    logic [42:0] offsets [10];
-    offsets = '{43'd0, 43'd1, 43'd5, 43'd6, 43'd9, 43'd10, 43'd20, 43'd21, 43'd22, 43'd40};
-    for (int i = 0; i < 24; i++) request_item(PROGRAM_BASE + 43'h1000 + (sequential ? 43'(i) : 43'(3 * i)), 2'b00);
+  // Request a prefix of 24 blocks, two lead-in blocks, then a fixed suffix ending in the probed
+  // block. Bit i of the stride pattern makes prefix block i a jump of three blocks, and the lead
+  // sets the lead-in: bit 1 continues the prefix instead of starting at the suffix, bit 0 jumps
+  // three blocks into the second. They set G[31:8] and leave G[7:0], P and TOP, and with them the
+  // rows of tables 0 and 1, as the suffix gives them.
+  task automatic stride_sequence(input logic [23:0] strides, input logic [1:0] lead, input logic [42:0] suffix, output int index);
+    logic [42:0] offsets [8];
+    logic [42:0] block;
+    offsets = '{43'd5, 43'd6, 43'd9, 43'd10, 43'd20, 43'd21, 43'd22, 43'd40};
+    block = PROGRAM_BASE + 43'h1000;
+    for (int i = 0; i < 24; i++) begin
+      if (i > 0) block = block + (strides[i] ? 43'd3 : 43'd1);
+      request_item(block, 2'b00);
+    end
+    block = lead[1] ? block + 43'd1 : suffix;
+    request_item(block, 2'b00);
+    request_item(block + (lead[0] ? 43'd3 : 43'd1), 2'b00);
     foreach (offsets[i]) request_item(suffix + offsets[i], 2'b00);
     idle_items(7);
     core_items_drain();
     kept_of(suffix + 43'd40, index);
+  endtask
+
+  // Sequential or stride-three prefix
+  task automatic history_sequence(input logic sequential, input logic [42:0] suffix, output int index);
+    stride_sequence(sequential ? 24'h00_0000 : 24'hff_ffff, 2'b00, suffix, index);
   endtask
 
   function automatic int slot_sum(input logic [159:0] metadata, input int slot);
@@ -1645,6 +1677,333 @@ module predictor_tb;
     end
   endtask
 
+  // Trainings in flight at the weight limits
+  //
+  // One block is indexed under nine prefixes: the trainer (0) and eight helpers, which share
+  // only the rows of tables 0 and 1 with it. In slots 0 to 3 the trainer's terms of tables 2 to 9
+  // are held at or next to +127 and those of tables 0 and 1 next to -127, so the weights sit at
+  // both limits by the sign of x(t); slots 4 to 7 are the mirror. Each batch sets every slot to a
+  // start, puts one burst of two to four trainer trainings in flight on it, then moves the shared
+  // rows with the helpers until every slot sums to +-LIMIT_SUM, and reads the sums at THRESHOLD
+  // LIMIT_SUM-1 and LIMIT_SUM. THRESHOLD changes once a batch, so the bursts alternate between
+  // the two. Limit bursts start with tables 0 and 1 at or next to their limit and never lift a
+  // sum past LIMIT_SUM-2, so all their trainings update. Edge bursts start the shared rows where
+  // the last training, raising, sees exactly LIMIT_SUM: it updates at THRESHOLD LIMIT_SUM and not
+  // at LIMIT_SUM-1, so its decision shows whether it summed the older trainings' saturated or
+  // moved weights. The plan is worked out on a copy of the weights with the interface training
+  // rule, and all of it goes through one ordered resolve stream.
+  localparam int LIMIT_TABLES = 10;
+  localparam int LIMIT_HELPERS = 8;
+  localparam int LIMIT_SUM = 774;
+
+  logic [42:0]  limit_suffix;
+  logic [23:0]  limit_strides [LIMIT_HELPERS + 1];
+  logic [1:0]   limit_leads [LIMIT_HELPERS + 1];
+  logic [159:0] limit_meta [LIMIT_HELPERS + 1];
+  logic [63:0]  plan_rows [LIMIT_TABLES][128];
+  int           plan_threshold;
+  int           plan_trainings;
+  int           plan_held;
+  int           spec_high [$];
+  int           spec_low [$];
+  int           spec_length [$];
+  int           spec_pattern [$];
+  int           spec_gap [$];
+  logic         spec_edge [$];
+
+  // Slots 0 to 3 sit on the positive side, 4 to 7 on the negative side
+  function automatic int limit_side(input int slot);
+    return (slot < 4) ? 1 : -1;
+  endfunction
+
+  // Outcome that moves every term of a metadata one step toward (raise) or away from the slot's side
+  function automatic logic limit_outcome(input int slot, input logic raise);
+    return raise == (slot < 4);
+  endfunction
+
+  function automatic int plan_term(input logic [159:0] metadata, input int table_number, input int slot);
+    logic signed [7:0] weight;
+    weight = plan_rows[table_number][metadata[7 * table_number +: 7]][8 * slot +: 8];
+    return metadata[85 + table_number] ? int'(weight) : -int'(weight);
+  endfunction
+
+  function automatic int plan_sum(input logic [159:0] metadata, input int slot);
+    int sum;
+    sum = 0;
+    for (int t = 0; t < LIMIT_TABLES; t++) sum = sum + plan_term(metadata, t, slot);
+    return sum;
+  endfunction
+
+  function automatic logic plan_updates(input logic [159:0] metadata, input int slot, input logic outcome);
+    int sum;
+    sum = plan_sum(metadata, slot);
+    return ((sum >= 0) != outcome) || (((sum < 0) ? -sum : sum) <= plan_threshold);
+  endfunction
+
+  // Trainer term of one table, signed by the slot's side
+  function automatic int limit_level(input int slot, input int table_number);
+    return limit_side(slot) * plan_term(limit_meta[0], table_number, slot);
+  endfunction
+
+  // Train the copy as the interface does, and queue the resolve behind the ones planned before it
+  task automatic plan_train(input int meta, input int slot, input logic outcome, input int idle, input logic must_update);
+    logic [63:0] word;
+    logic [6:0]  row;
+    int          weight;
+    if (plan_updates(limit_meta[meta], slot, outcome)) begin
+      for (int t = 0; t < LIMIT_TABLES; t++) begin
+        row = limit_meta[meta][7 * t +: 7];
+        word = plan_rows[t][row];
+        weight = int'($signed(word[8 * slot +: 8]));
+        weight = (limit_meta[meta][85 + t] == outcome) ? weight + 1 : weight - 1;
+        if (weight > 127) weight = 127;
+        if (weight < -127) weight = -127;
+        word[8 * slot +: 8] = 8'(weight);
+        plan_rows[t][row] = word;
+      end
+    end else begin
+      if (must_update) fail($sformatf("limit plan: training of slot %0d would not update", slot));
+      plan_held++;
+    end
+    paced_resolves.push_back('{idle: 8'(idle), data: make_resolve(limit_meta[meta], slot, outcome, 1'b0, 2'b00)});
+    plan_trainings++;
+  endtask
+
+  // Move the shared rows one step with the helper that has the most room that way
+  task automatic limit_helper(input int slot, input logic raise);
+    logic outcome;
+    int   best;
+    int   score;
+    int   best_score;
+    outcome = limit_outcome(slot, raise);
+    best = 0;
+    best_score = 0;
+    for (int h = 1; h <= LIMIT_HELPERS; h++) begin
+      if (!plan_updates(limit_meta[h], slot, outcome)) continue;
+      score = limit_side(slot) * plan_sum(limit_meta[h], slot);
+      if (raise) score = -score;
+      if (best == 0 || score > best_score) begin
+        best = h;
+        best_score = score;
+      end
+    end
+    if (best == 0) fail($sformatf("limit plan: no helper can move the shared rows of slot %0d", slot));
+    plan_train(best, slot, outcome, 0, 1'b1);
+  endtask
+
+  // Bring a slot to trainer terms high (tables 2 to 9) and low (tables 0 and 1)
+  task automatic limit_setup(input int slot, input int high, input int low);
+    int guard;
+    guard = 0;
+    while (limit_level(slot, 2) != high || limit_level(slot, 0) != low) begin
+      if (limit_level(slot, 2) < high && plan_updates(limit_meta[0], slot, limit_outcome(slot, 1'b1)))
+        plan_train(0, slot, limit_outcome(slot, 1'b1), 0, 1'b1);
+      else if (limit_level(slot, 2) > high && limit_level(slot, 0) > -127)
+        plan_train(0, slot, limit_outcome(slot, 1'b0), 0, 1'b1);
+      else if (limit_level(slot, 0) > low || limit_level(slot, 2) < high)
+        limit_helper(slot, 1'b0);
+      else
+        limit_helper(slot, 1'b1);
+      guard++;
+      if (guard > 2000) fail($sformatf("limit plan: slot %0d never reached its start", slot));
+    end
+    for (int t = 0; t < LIMIT_TABLES; t++)
+      if (limit_level(slot, t) != ((t < 2) ? low : high)) fail($sformatf("limit plan: table %0d of slot %0d left its group", t, slot));
+  endtask
+
+  // Move the shared rows until the slot sums to LIMIT_SUM on its side
+  task automatic limit_settle(input int slot);
+    while (limit_side(slot) * plan_sum(limit_meta[0], slot) < LIMIT_SUM) limit_helper(slot, 1'b1);
+    while (limit_side(slot) * plan_sum(limit_meta[0], slot) > LIMIT_SUM) begin
+      if (limit_level(slot, 0) == -127) fail($sformatf("limit plan: slot %0d cannot come down to its probe sum", slot));
+      limit_helper(slot, 1'b0);
+    end
+  endtask
+
+  // Sum before the last training of a burst, on the slot's side, from terms high and low
+  function automatic int limit_last_sum(input int high, input int low, input int length, input int pattern);
+    int sum;
+    for (int i = 0; i < length - 1; i++) begin
+      sum = 8 * high + 2 * low;
+      if (!pattern[i]) begin
+        high = (high > -127) ? high - 1 : high;
+        low = (low > -127) ? low - 1 : low;
+      end else if (sum <= plan_threshold) begin
+        high = (high < 127) ? high + 1 : high;
+        low = (low < 127) ? low + 1 : low;
+      end
+    end
+    return 8 * high + 2 * low;
+  endfunction
+
+  // Start of the shared rows that puts an edge burst's last training at LIMIT_SUM
+  function automatic int limit_edge_low(input int high, input int length, input int pattern);
+    for (int low = -127; low < -80; low++)
+      if (limit_last_sum(high, low, length, pattern) == LIMIT_SUM) return low;
+    return 0;
+  endfunction
+
+  task automatic limit_drain();
+    int guard;
+    guard = 0;
+    while (paced_resolves.size() > 0 || resolve_valid || model.queue_count != 0 || model.flight_valid != 0) begin
+      @(core_tick);
+      guard++;
+      if (guard > 20000) fail("limit trainings did not drain");
+    end
+  endtask
+
+  // The plan and the model must agree on every row the run trains
+  task automatic limit_check_plan();
+    logic [6:0] row;
+    for (int m = 0; m <= LIMIT_HELPERS; m++)
+      for (int t = 0; t < LIMIT_TABLES; t++) begin
+        row = limit_meta[m][7 * t +: 7];
+        expect_true(plan_rows[t][row] == model.weight_rows[t][row], $sformatf("limit plan matches the model in table %0d row %0d", t, row));
+      end
+  endtask
+
+  // Read the sums of all eight slots through one request of the trainer's block
+  task automatic limit_probe(input logic confident);
+    int index;
+    stride_sequence(limit_strides[0], limit_leads[0], limit_suffix, index);
+    expect_true(kept_metadata[index][143:0] == limit_meta[0][143:0], "limit probe indexes the trainer's rows");
+    expect_true(kept_confident[index] == (confident ? 8'hff : 8'h00),
+                $sformatf("limit probe at THRESHOLD %0d: confident %b", plan_threshold, kept_confident[index]));
+    if (confident) expect_true(kept_taken[index] == 8'h0f, "confident slots follow the side of their sums");
+  endtask
+
+  // Write THRESHOLD alone and wait only until the core uses it
+  task automatic limit_threshold(input int threshold);
+    int guard;
+    ring_write(6'h01, 32'(threshold));
+    guard = 0;
+    while (model.core_threshold != 10'(threshold)) begin
+      @(core_tick);
+      guard++;
+      if (guard > 3000) fail("THRESHOLD never reached the core");
+    end
+    plan_threshold = threshold;
+  endtask
+
+  // Limit bursts of 2, 3 and 4 trainings, one, two or three cycles apart (two trainings also
+  // four), every outcome pattern, from the high terms at 127 with the low ones at -126 and from
+  // 126 with -127. Edge bursts take the patterns that end raising, in groups of four run in two
+  // batches in a row, so under both THRESHOLDs.
+  task automatic limit_specs();
+    int edge_high [$];
+    int edge_length [$];
+    int edge_pattern [$];
+    int edge_gap [$];
+    for (int length = 2; length <= 4; length++)
+      for (int gap = 0; gap <= ((length == 2) ? 3 : 2); gap++)
+        for (int pattern = 0; pattern < (1 << length); pattern++)
+          for (int start = 0; start < 2; start++) begin
+            spec_high.push_back(start ? 126 : 127);
+            spec_low.push_back(start ? -127 : -126);
+            spec_length.push_back(length);
+            spec_pattern.push_back(pattern);
+            spec_gap.push_back(gap);
+            spec_edge.push_back(1'b0);
+          end
+    for (int length = 2; length <= 4; length++)
+      for (int gap = 0; gap < ((length == 2) ? 4 : (length == 3) ? 3 : 1); gap++)
+        for (int pattern = 1 << (length - 1); pattern < (1 << length); pattern++)
+          for (int start = 0; start < 2; start++) begin
+            edge_high.push_back(start ? 126 : 127);
+            edge_length.push_back(length);
+            edge_pattern.push_back(pattern);
+            edge_gap.push_back(gap);
+          end
+    for (int group = 0; group < edge_high.size(); group += 4)
+      for (int pass = 0; pass < 2; pass++)
+        for (int i = group; i < group + 4; i++) begin
+          spec_high.push_back(edge_high[i]);
+          spec_low.push_back(0);
+          spec_length.push_back(edge_length[i]);
+          spec_pattern.push_back(edge_pattern[i]);
+          spec_gap.push_back(edge_gap[i]);
+          spec_edge.push_back(1'b1);
+        end
+  endtask
+
+  task automatic saturation_in_flight();
+    int index;
+    int spec;
+    int low;
+    int batches;
+    logic [6:0] row;
+    logic confident;
+    limit_suffix = PROGRAM_BASE + 43'h6000;
+    // Helper prefixes that meet no trainer row in tables 2 to 9, no row of another helper and no
+    // row trained above. Table 2 folds only G[11:8], which the lead-in and the last strides set.
+    limit_strides = '{24'h00_0000, 24'h80_0000, 24'h01_0000, 24'h40_0000, 24'h00_0000, 24'h40_0000, 24'h80_0000, 24'h00_0000, 24'h40_0000};
+    limit_leads = '{2'd0, 2'd0, 2'd1, 2'd1, 2'd2, 2'd2, 2'd2, 2'd3, 2'd3};
+    expect_true(model.TABLES == LIMIT_TABLES, "limit plan covers every table");
+    for (int m = 0; m <= LIMIT_HELPERS; m++) begin
+      stride_sequence(limit_strides[m], limit_leads[m], limit_suffix, index);
+      limit_meta[m] = kept_metadata[index];
+    end
+    for (int m = 1; m <= LIMIT_HELPERS; m++) begin
+      expect_true(limit_meta[m][13:0] == limit_meta[0][13:0] && limit_meta[m][86:85] == limit_meta[0][86:85],
+                  "helpers share the rows and signs of tables 0 and 1 with the trainer");
+      for (int n = 0; n < m; n++)
+        for (int t = 2; t < LIMIT_TABLES; t++)
+          expect_true(limit_meta[m][7 * t +: 7] != limit_meta[n][7 * t +: 7], $sformatf("helper %0d keeps its own row in table %0d", m, t));
+    end
+    for (int m = 0; m <= LIMIT_HELPERS; m++)
+      for (int t = 0; t < LIMIT_TABLES; t++) begin
+        row = limit_meta[m][7 * t +: 7];
+        expect_true(model.weight_rows[t][row] == 64'h0, "limit rows not trained before");
+      end
+    for (int t = 0; t < LIMIT_TABLES; t++)
+      for (int r = 0; r < 128; r++) plan_rows[t][r] = model.weight_rows[t][r];
+    limit_specs();
+    batches = spec_high.size() / 4;
+    plan_trainings = 0;
+    plan_held = 0;
+
+    // Walk every slot to its first start at THRESHOLD 1023
+    limit_threshold(1023);
+    for (int slot = 0; slot < 8; slot++) limit_setup(slot, spec_high[slot % 4], spec_low[slot % 4]);
+    limit_drain();
+    limit_check_plan();
+    note($sformatf("saturation: %0d trainings put the trainer's terms at the limits in all eight slots", plan_trainings));
+    limit_threshold(LIMIT_SUM - 1);
+
+    for (int batch = 0; batch < batches; batch++) begin
+      // Slot k and slot 4+k run the same burst on opposite sides
+      for (int slot = 0; slot < 8; slot++) begin
+        spec = 4 * batch + slot % 4;
+        low = spec_low[spec];
+        if (spec_edge[spec]) begin
+          low = limit_edge_low(spec_high[spec], spec_length[spec], spec_pattern[spec]);
+          if (low == 0) fail($sformatf("limit plan: no start puts burst %0d on the edge", spec));
+        end
+        if (batch > 0 || spec_edge[spec]) limit_setup(slot, spec_high[spec], low);
+      end
+      for (int slot = 0; slot < 8; slot++) begin
+        spec = 4 * batch + slot % 4;
+        for (int i = 0; i < spec_length[spec]; i++) begin
+          if (spec_edge[spec] && i == spec_length[spec] - 1 && limit_side(slot) * plan_sum(limit_meta[0], slot) != LIMIT_SUM)
+            fail($sformatf("limit plan: burst %0d of slot %0d missed the edge", spec, slot));
+          plan_train(0, slot, limit_outcome(slot, spec_pattern[spec][i]), (i == 0) ? 4 : spec_gap[spec], !spec_edge[spec]);
+        end
+      end
+      for (int slot = 0; slot < 8; slot++) limit_settle(slot);
+      limit_drain();
+      limit_check_plan();
+
+      // One THRESHOLD change a batch: below the sums, then at them, or the other way round
+      confident = (plan_threshold == LIMIT_SUM - 1);
+      limit_probe(confident);
+      limit_threshold(confident ? LIMIT_SUM : LIMIT_SUM - 1);
+      limit_probe(!confident);
+      if (batch % 12 == 11) note($sformatf("saturation: %0d of %0d batches of in-flight bursts probed, %0d planned trainings, %0d held",
+                                           batch + 1, batches, plan_trainings, plan_held));
+    end
+  endtask
+
   task automatic test_saturation();
     int index;
     logic [159:0] first;
@@ -1678,11 +2037,15 @@ module predictor_tb;
     probe_sums(suffix, first);
     note("saturation: weights driven to both limits and held");
 
+    saturation_in_flight();
+
     set_settings(5'h1f, 10'd1023);
     quiesce();
     take_snapshot();
     read_counters(requests, resolves, mispredicts, trainings);
-    expect_true(trainings == resolves && resolves == 32'(transfers), "every training below THRESHOLD 1023 counts, saturated or not");
+    expect_true(resolves == 32'(transfers), "RESOLVES counts every transfer");
+    expect_true(trainings == resolves - 32'(plan_held),
+                $sformatf("every training counts, saturated or not, but the %0d edge trainings held above THRESHOLD", plan_held));
   endtask
 
   task automatic test_loop_chooser();
