@@ -66,7 +66,8 @@ difference. The netlist then has no negative-base select.
      - error, no mutant drawn
      - pass, 4 survivors
 
-The four survivors are listed in the README. Three concern trainings in
-consecutive cycles at the weight limits and are the subject of a bench
-extension; the fourth only holds an SRAM read enable high in idle cycles,
-which changes nothing at the ports.
+Of the four survivors, three concerned trainings in consecutive cycles at
+the weight limits. The saturation run then gained bursts of back-to-back
+trainings at +127 and -127, which catch two of them; one remains and is
+listed in the README. The fourth only holds an SRAM read enable high in
+idle cycles, which changes nothing at the ports.

@@ -46,23 +46,25 @@ ideal clocks and estimated parasitics.
 | Routing on M1 to M7, DRC, LVS | clean | not run yet; a trial global route had no overflow | place-10-b |
 | Revision B by ECO | budgets of revision B | not started | |
 
-What `signoff` judged so far, on commit 43046ac's RTL and bench:
+What `signoff` judged so far, on the RTL of commit 43046ac and the bench of commit 9701879:
 
 | Check | Result |
 |---|---|
 | lock, design, bench | pass, all 12 runs |
 | coverage | pass (bars of 90 % of lines and branches) |
-| mutants | pass, 4 survivors (below) |
+| mutants | pass, 2 survivors (below) |
 | `--early` on the placed database (sdc, constrained, exceptions, taps) | pass, SIGNOFF PARTIAL |
 | crossings, on the placed netlist (a trial configuration pointing `files.odb` at `3_place.odb`) | pass, 7 of 7 |
 
 Known weaknesses and open items:
 
-* Four mutants survive. Three are in the weight forwarding between
-  trainings in flight when an older training has just reached +127 or -127;
-  the bench does not yet drive back-to-back trainings at the weight limits.
-  The fourth holds an SRAM read enable high in idle cycles, which changes
-  nothing at the ports.
+* Two mutants survive the mutation check of commit 9701879. One sticks a
+  select at 0 in table 9's read-stage forward of a weight that an older
+  training in flight has moved (`rtl/weight_lane.sv` line 199); the
+  saturation run's bursts at the weight limits caught two others of this
+  kind but not this one, so it still needs a better test. The other holds
+  an SRAM read enable high in idle cycles, which changes nothing at the
+  ports, so no test can catch it.
 * The placed timing rests on setup repair; the RTL paths that repair hides
   are listed in runs/placement-timing.rst as work for the next pass.
 * The model and the bench were written by one author from the
