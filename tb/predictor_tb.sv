@@ -1679,12 +1679,12 @@ module predictor_tb;
 
   // Trainings in flight at the weight limits
   //
-  // One block is indexed under nine prefixes: the trainer (0) and eight helpers, which share
+  // One block is indexed under nine prefixes: the trainer (0) and eight companions, which share
   // only the rows of tables 0 and 1 with it. In slots 0 to 3 the trainer's terms of tables 2 to 9
   // are held at or next to +127 and those of tables 0 and 1 next to -127, so the weights sit at
   // both limits by the sign of x(t); slots 4 to 7 are the mirror. Each batch sets every slot to a
   // start, puts one burst of two to four trainer trainings in flight on it, then moves the shared
-  // rows with the helpers until every slot sums to +-LIMIT_SUM, and reads the sums at THRESHOLD
+  // rows with the companions until every slot sums to +-LIMIT_SUM, and reads the sums at THRESHOLD
   // LIMIT_SUM-1 and LIMIT_SUM. THRESHOLD changes once a batch, so the bursts alternate between
   // the two. Limit bursts start with tables 0 and 1 at or next to their limit and never lift a
   // sum past LIMIT_SUM-2, so all their trainings update. Edge bursts start the shared rows where
@@ -1693,13 +1693,13 @@ module predictor_tb;
   // moved weights. The plan is worked out on a copy of the weights with the interface training
   // rule, and all of it goes through one ordered resolve stream.
   localparam int LIMIT_TABLES = 10;
-  localparam int LIMIT_HELPERS = 8;
+  localparam int LIMIT_COMPANIONS = 8;
   localparam int LIMIT_SUM = 774;
 
   logic [42:0]  limit_suffix;
-  logic [23:0]  limit_strides [LIMIT_HELPERS + 1];
-  logic [1:0]   limit_leads [LIMIT_HELPERS + 1];
-  logic [159:0] limit_meta [LIMIT_HELPERS + 1];
+  logic [23:0]  limit_strides [LIMIT_COMPANIONS + 1];
+  logic [1:0]   limit_leads [LIMIT_COMPANIONS + 1];
+  logic [159:0] limit_meta [LIMIT_COMPANIONS + 1];
   logic [63:0]  plan_rows [LIMIT_TABLES][128];
   int           plan_threshold;
   int           plan_trainings;
@@ -1769,8 +1769,8 @@ module predictor_tb;
     plan_trainings++;
   endtask
 
-  // Move the shared rows one step with the helper that has the most room that way
-  task automatic limit_helper(input int slot, input logic raise);
+  // Move the shared rows one step with the companion that has the most room that way
+  task automatic limit_companion(input int slot, input logic raise);
     logic outcome;
     int   best;
     int   score;
@@ -1778,7 +1778,7 @@ module predictor_tb;
     outcome = limit_outcome(slot, raise);
     best = 0;
     best_score = 0;
-    for (int h = 1; h <= LIMIT_HELPERS; h++) begin
+    for (int h = 1; h <= LIMIT_COMPANIONS; h++) begin
       if (!plan_updates(limit_meta[h], slot, outcome)) continue;
       score = limit_side(slot) * plan_sum(limit_meta[h], slot);
       if (raise) score = -score;
@@ -1787,7 +1787,7 @@ module predictor_tb;
         best_score = score;
       end
     end
-    if (best == 0) fail($sformatf("limit plan: no helper can move the shared rows of slot %0d", slot));
+    if (best == 0) fail($sformatf("limit plan: no companion can move the shared rows of slot %0d", slot));
     plan_train(best, slot, outcome, 0, 1'b1);
   endtask
 
@@ -1801,9 +1801,9 @@ module predictor_tb;
       else if (limit_level(slot, 2) > high && limit_level(slot, 0) > -127)
         plan_train(0, slot, limit_outcome(slot, 1'b0), 0, 1'b1);
       else if (limit_level(slot, 0) > low || limit_level(slot, 2) < high)
-        limit_helper(slot, 1'b0);
+        limit_companion(slot, 1'b0);
       else
-        limit_helper(slot, 1'b1);
+        limit_companion(slot, 1'b1);
       guard++;
       if (guard > 2000) fail($sformatf("limit plan: slot %0d never reached its start", slot));
     end
@@ -1813,10 +1813,10 @@ module predictor_tb;
 
   // Move the shared rows until the slot sums to LIMIT_SUM on its side
   task automatic limit_settle(input int slot);
-    while (limit_side(slot) * plan_sum(limit_meta[0], slot) < LIMIT_SUM) limit_helper(slot, 1'b1);
+    while (limit_side(slot) * plan_sum(limit_meta[0], slot) < LIMIT_SUM) limit_companion(slot, 1'b1);
     while (limit_side(slot) * plan_sum(limit_meta[0], slot) > LIMIT_SUM) begin
       if (limit_level(slot, 0) == -127) fail($sformatf("limit plan: slot %0d cannot come down to its probe sum", slot));
-      limit_helper(slot, 1'b0);
+      limit_companion(slot, 1'b0);
     end
   endtask
 
@@ -1856,7 +1856,7 @@ module predictor_tb;
   // The plan and the model must agree on every row the run trains
   task automatic limit_check_plan();
     logic [6:0] row;
-    for (int m = 0; m <= LIMIT_HELPERS; m++)
+    for (int m = 0; m <= LIMIT_COMPANIONS; m++)
       for (int t = 0; t < LIMIT_TABLES; t++) begin
         row = limit_meta[m][7 * t +: 7];
         expect_true(plan_rows[t][row] == model.weight_rows[t][row], $sformatf("limit plan matches the model in table %0d row %0d", t, row));
@@ -1935,23 +1935,23 @@ module predictor_tb;
     logic [6:0] row;
     logic confident;
     limit_suffix = PROGRAM_BASE + 43'h6000;
-    // Helper prefixes that meet no trainer row in tables 2 to 9, no row of another helper and no
+    // Companion prefixes that meet no trainer row in tables 2 to 9, no row of another companion and no
     // row trained above. Table 2 folds only G[11:8], which the lead-in and the last strides set.
     limit_strides = '{24'h00_0000, 24'h80_0000, 24'h01_0000, 24'h40_0000, 24'h00_0000, 24'h40_0000, 24'h80_0000, 24'h00_0000, 24'h40_0000};
     limit_leads = '{2'd0, 2'd0, 2'd1, 2'd1, 2'd2, 2'd2, 2'd2, 2'd3, 2'd3};
     expect_true(model.TABLES == LIMIT_TABLES, "limit plan covers every table");
-    for (int m = 0; m <= LIMIT_HELPERS; m++) begin
+    for (int m = 0; m <= LIMIT_COMPANIONS; m++) begin
       stride_sequence(limit_strides[m], limit_leads[m], limit_suffix, index);
       limit_meta[m] = kept_metadata[index];
     end
-    for (int m = 1; m <= LIMIT_HELPERS; m++) begin
+    for (int m = 1; m <= LIMIT_COMPANIONS; m++) begin
       expect_true(limit_meta[m][13:0] == limit_meta[0][13:0] && limit_meta[m][86:85] == limit_meta[0][86:85],
-                  "helpers share the rows and signs of tables 0 and 1 with the trainer");
+                  "companions share the rows and signs of tables 0 and 1 with the trainer");
       for (int n = 0; n < m; n++)
         for (int t = 2; t < LIMIT_TABLES; t++)
-          expect_true(limit_meta[m][7 * t +: 7] != limit_meta[n][7 * t +: 7], $sformatf("helper %0d keeps its own row in table %0d", m, t));
+          expect_true(limit_meta[m][7 * t +: 7] != limit_meta[n][7 * t +: 7], $sformatf("companion %0d keeps its own row in table %0d", m, t));
     end
-    for (int m = 0; m <= LIMIT_HELPERS; m++)
+    for (int m = 0; m <= LIMIT_COMPANIONS; m++)
       for (int t = 0; t < LIMIT_TABLES; t++) begin
         row = limit_meta[m][7 * t +: 7];
         expect_true(model.weight_rows[t][row] == 64'h0, "limit rows not trained before");
