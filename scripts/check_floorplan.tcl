@@ -338,11 +338,85 @@ report_item scan_flops [expr {![llength $plain] && $asynchronous == 4 && ![lleng
     [format "%d scan flops, %d plain flops, %d asynchronous reset flops (4 expected), %d scan enables not driven by %s" \
         $scan [llength $plain] $asynchronous [llength $loose_enable] $scan_enable_port]
 set heads [lsort -unique $heads]
+
+# Trace each chain back from its scan output
+# A chain must run from scan_in to scan_out of the same index through scan
+# flops of one clock only, and must not end on a synchronizer's first stage.
+proc clock_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$cell findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            set net [[$cell findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+set chain_faults {}
+set chain_clocks {}
+set chained 0
+for {set index 0} {$index < 8} {incr index} {
+    set port [$block findBTerm "scan_out\[$index\]"]
+    lassign [source_of [$port getNet]] kind name inversions driver
+    set clocks {}
+    set length 0
+    if {$kind eq "cell" && [string match SDF* $name]} {
+        set inst [$block findInst $driver]
+        if {[string match *_sync.first_stage* $driver]} {
+            lappend chain_faults "chain $index ends on the synchronizer stage $driver"
+        }
+        while {$length <= $scan} {
+            incr length
+            lappend clocks [clock_of $inst]
+            lassign [source_of [[$inst findITerm SI] getNet]] kind name inversions driver
+            if {$kind eq "cell" && [string match SDF* $name]} {
+                set inst [$block findInst $driver]
+            } else {
+                break
+            }
+        }
+    }
+    if {$kind ne "port" || $name ne "scan_in\[$index\]"} {
+        lappend chain_faults "chain $index does not reach scan_in\[$index\] ($kind $name)"
+    }
+    set clocks [lsort -unique $clocks]
+    if {[llength $clocks] != 1} {
+        lappend chain_faults "chain $index has the clocks [join $clocks {, }]"
+    }
+    lappend chain_clocks [lindex $clocks 0]
+    incr chained $length
+}
+set core_chains [llength [lsearch -all -exact $chain_clocks core_clk]]
+set ring_chains [llength [lsearch -all -exact $chain_clocks ring_clk]]
+if {$core_chains != 7 || $ring_chains != 1} {
+    lappend chain_faults "$core_chains chains on core_clk and $ring_chains on ring_clk (7 and 1 expected)"
+}
+if {$chained != $scan} {
+    lappend chain_faults "$chained of $scan scan flops on the chains"
+}
 if {$stitched == 0} {
-    report_item scan_chains "not run" "the chains are not stitched in this flow yet"
+    report_item scan_chains 0 "the chains are not stitched"
 } else {
-    report_item scan_chains [expr {$stitched == $scan && [llength $heads] == 8}] \
-        "$stitched of $scan scan inputs on a chain, [llength $heads] chains started from scan_in (8 expected)"
+    report_item scan_chains [expr {![llength $chain_faults]}] \
+        [expr {[llength $chain_faults] ? [join $chain_faults {; }] : "8 chains, 7 on core_clk and 1 on ring_clk, $chained flops, none ends on a synchronizer's first stage"}]
 }
 
 # Check the routing layers

@@ -29,6 +29,8 @@ set synth_abc_script flow/scripts/abc.script
 
 # Scan
 set scan_enable_port scan_enable
+set scan_core_chains 7
+set scan_port_buffer BUFx2_ASAP7_75t_R
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 
 # Floorplan

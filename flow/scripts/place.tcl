@@ -4,6 +4,7 @@ source flow/lib/platform.tcl
 source flow/lib/corners.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
+source flow/lib/scan.tcl
 source $::env(FLOW_SETUP)
 set_thread_count $::env(NUM_THREADS)
 
@@ -24,6 +25,9 @@ buffer_ports -inputs -outputs
 # Place globally for timing
 global_placement -timing_driven -density $place_density \
     -pad_left $place_pad -pad_right $place_pad
+
+# Stitch the scan chains by location
+stitch_scan_chains [report_file 3_place scan_chains]
 estimate_parasitics -placement
 report_stage_timing 3_1_global_place
 

@@ -3,7 +3,8 @@
 # Write a copy of the placed database with three faults that the floorplan
 # check must report: a weight table turned to face away from its channel, a
 # request pin moved to the south edge, and the M3 blockage of the keep-out
-# removed.
+# removed, and the ring clock's scan output taken from the end of a core
+# clock chain.
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
 
@@ -38,5 +39,12 @@ foreach obstruction [$block getObstructions] {
         break
     }
 }
+
+# Feed scan_out[7] from the end of chain 0
+set ring_output [[$block findInst scan_out_buffer_7] findITerm A]
+set core_end [[[$block findInst scan_out_buffer_0] findITerm A] getNet]
+$ring_output disconnect
+$ring_output connect $core_end
+puts "floorplan_fault: scan_out\[7\] fed from the end of chain 0"
 
 write_db $::env(FAULT_DB)
