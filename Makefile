@@ -19,7 +19,7 @@ OPENROAD := openroad -no_init -exit
 LOG := $(BUILD)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: all synth scan floorplan pdn place image flow-ci check-floorplan early ci clean FORCE
+.PHONY: all synth scan floorplan pdn place cts grt route final gds views image check-clock check-vt check-disturbed checks signoff flow-ci check-floorplan early ci clean FORCE
 all: place image
 
 synth: $(BUILD)/synth.v
@@ -27,6 +27,11 @@ scan: $(BUILD)/2_1_scan.odb
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 image: $(BUILD)/3_place.png
 
 # The CI flow stops after placement, whose checks fail the run on an
@@ -42,17 +47,71 @@ check-floorplan: $(BUILD)/3_place.odb
 	! FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(BUILD)/fault.odb $(OPENROAD) scripts/check_floorplan.tcl \
 		> $(LOG)/fault_check.log 2>&1
 	grep -q "pins *FAIL" $(LOG)/fault_check.log && grep -q "keepout *FAIL" $(LOG)/fault_check.log \
-		&& grep -q "macro_row *FAIL" $(LOG)/fault_check.log
-	@echo "check-floorplan: the faulted copy fails pins, keepout and macro_row"
+		&& grep -q "macro_row *FAIL" $(LOG)/fault_check.log && grep -q "scan_chains *FAIL" $(LOG)/fault_check.log
+	@echo "check-floorplan: the faulted copy fails pins, keepout, macro_row and scan_chains"
 
 # Constraints and taps at sign-off, on the placed database
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $<
 
+# Own checks on the final database
+# Each check also runs on a faulted copy that it must fail. The extraction of
+# the final stage serves every corner, because the kit has one set of
+# extraction rules.
+FINAL_SPEF := SPEF_SLOW=$(BUILD)/final.spef SPEF_FAST=$(BUILD)/final.spef SPEF_TYPICAL=$(BUILD)/final.spef
+
+check-clock: $(BUILD)/final.odb
+	DB=$< $(FINAL_SPEF) $(OPENROAD) scripts/clock_skew.tcl
+	DB=$< FAULT_DB=$(BUILD)/clock_skew_fault.odb $(OPENROAD) tests/cases/clock_skew_fault.tcl > $(LOG)/clock_skew_fault_copy.log 2>&1
+	! DB=$(BUILD)/clock_skew_fault.odb $(OPENROAD) scripts/clock_skew.tcl > $(LOG)/clock_skew_fault.log 2>&1
+	grep -q "skew *FAIL" $(LOG)/clock_skew_fault.log
+	! DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/clock_skew.tcl > $(LOG)/clock_skew_ideal.log 2>&1
+	grep -q "no clock tree on core_clk" $(LOG)/clock_skew_ideal.log
+	@echo "check-clock: the faulted copy fails skew and the placed database fails for want of a tree"
+
+check-vt: $(BUILD)/final.odb
+	DB=$< $(OPENROAD) scripts/vt_share.tcl
+	DB=$< FAULT_DB=$(BUILD)/vt_share_fault.odb $(OPENROAD) tests/cases/vt_share_fault.tcl > $(LOG)/vt_share_fault_copy.log 2>&1
+	! DB=$(BUILD)/vt_share_fault.odb $(OPENROAD) scripts/vt_share.tcl > $(LOG)/vt_share_fault.log 2>&1
+	grep -q "vt_share: FAIL SLVT" $(LOG)/vt_share_fault.log
+	@echo "check-vt: the faulted copy fails the SLVT share"
+
+# The disturbed-cell count is revision B's. Until its database exists, the
+# check runs on a legal and a faulted copy of revision A.
+check-disturbed: $(BUILD)/final.odb
+	DB=$< FAULT_DB=$(BUILD)/disturbed_fault.odb $(OPENROAD) tests/cases/disturbed_fault.tcl > $(LOG)/disturbed_fault_copy.log 2>&1
+	DB=$< LEGAL_DB=$(BUILD)/disturbed_legal.odb $(OPENROAD) tests/cases/disturbed_fault.tcl > $(LOG)/disturbed_legal_copy.log 2>&1
+	BASE_DB=$< ECO_DB=$(BUILD)/disturbed_legal.odb $(OPENROAD) scripts/disturbed.tcl
+	! BASE_DB=$< ECO_DB=$(BUILD)/disturbed_fault.odb $(OPENROAD) scripts/disturbed.tcl > $(LOG)/disturbed_fault.log 2>&1
+	for item in share flops_added clock_cells macros flop_moves; do grep -q "$$item *FAIL" $(LOG)/disturbed_fault.log || exit 1; done
+	@echo "check-disturbed: the faulted copy fails share, flops_added, clock_cells, macros and flop_moves"
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own.
+VIEW_CORNERS := slow fast typical
+VIEWS := $(BUILD)/views
+
+views: $(BUILD)/final.odb
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_FOLDER=$(VIEWS) STAGE_INPUT=$< \
+			$(OPENROAD) flow/scripts/views.tcl > $(LOG)/7_views_$$corner.log 2>&1 || { tail -20 $(LOG)/7_views_$$corner.log; exit 1; }; \
+		grep "^views:" $(LOG)/7_views_$$corner.log; \
+	done
+	cp $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.gds $(VIEWS)/
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+
+checks: check-floorplan check-clock check-vt check-disturbed
+
+# Full sign-off
+# From a clean checkout this rebuilds every stage to the GDS, runs the own
+# checks and then the whole sign-off, and records its figures.
+signoff: $(BUILD)/final.gds views checks
+	signoff run signoff/$(DESIGN).toml --record
+
 # Continuous integration
 ci: flow-ci check-floorplan early
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
-	@echo "ci: passed the flow through placement, the floorplan check, early sign-off and the function checks"
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	@echo "ci: passed the flow through placement, the floorplan check, early sign-off and the function checks with coverage"
 	@echo "ci: 4 passed, 0 failed"
 
 # Input hashes
@@ -79,7 +138,19 @@ $(BUILD)/pdn.hash: $(BUILD)/2_2_floorplan.odb FORCE
 	$(call hash_inputs,pdn,$< flow/scripts/pdn.tcl $(LIBRARY) $(SETUP),)
 
 $(BUILD)/place.hash: $(BUILD)/2_floorplan.odb FORCE
-	$(call hash_inputs,place,$< $(BUILD)/1_synth_sources.txt flow/scripts/place.tcl $(LIBRARY) $(REPORTS) $(SETUP) constraints/func.sdc,)
+	$(call hash_inputs,place,$< $(BUILD)/1_synth_sources.txt flow/scripts/place.tcl flow/lib/scan.tcl $(LIBRARY) $(REPORTS) $(SETUP) constraints/func.sdc,)
+
+$(BUILD)/cts.hash: $(BUILD)/3_place.odb FORCE
+	$(call hash_inputs,cts,$< flow/scripts/cts.tcl flow/lib/clock.tcl flow/$(DESIGN)/clock.tcl $(LIBRARY) $(REPORTS) $(SETUP) constraints/func.sdc,)
+
+$(BUILD)/grt.hash: $(BUILD)/4_cts.odb FORCE
+	$(call hash_inputs,grt,$< flow/scripts/grt.tcl $(LIBRARY) $(REPORTS) $(SETUP) constraints/func.sdc,)
+
+$(BUILD)/route.hash: $(BUILD)/5_1_grt.odb FORCE
+	$(call hash_inputs,route,$< flow/scripts/route.tcl $(LIBRARY) $(REPORTS) $(SETUP) constraints/func.sdc,)
+
+$(BUILD)/final.hash: $(BUILD)/5_2_route.odb FORCE
+	$(call hash_inputs,final,$< flow/scripts/final.tcl $(LIBRARY) $(REPORTS) $(SETUP) constraints/func.sdc,)
 
 $(BUILD)/image.hash: $(BUILD)/3_place.odb FORCE
 	$(call hash_inputs,image,$(BUILD)/reports/3_place_boxes.txt flow/scripts/image.py,)
@@ -112,6 +183,45 @@ $(BUILD)/3_place.odb: $(BUILD)/place.hash
 	STAGE_INPUT=$(BUILD)/2_floorplan.odb STAGE_OUTPUT=$@ $(OPENROAD) flow/scripts/place.tcl > $(LOG)/3_place.log 2>&1 \
 		|| { tail -20 $(LOG)/3_place.log; exit 1; }
 	@grep "^timing:\|^cells:\|^density:\|^congestion:\|^check:\|^constraints:" $(LOG)/3_place.log
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.hash
+	STAGE_INPUT=$(BUILD)/3_place.odb STAGE_OUTPUT=$@ $(OPENROAD) flow/scripts/cts.tcl > $(LOG)/4_cts.log 2>&1 \
+		|| { tail -20 $(LOG)/4_cts.log; exit 1; }
+	@grep "^timing:\|^clock:\|^check:\|^constraints:" $(LOG)/4_cts.log
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/grt.hash
+	STAGE_INPUT=$(BUILD)/4_cts.odb STAGE_OUTPUT=$@ $(OPENROAD) flow/scripts/grt.tcl > $(LOG)/5_1_grt.log 2>&1 \
+		|| { tail -20 $(LOG)/5_1_grt.log; exit 1; }
+	@grep "^timing:\|^check:\|^constraints:" $(LOG)/5_1_grt.log
+
+$(BUILD)/5_2_route.odb: $(BUILD)/route.hash
+	STAGE_INPUT=$(BUILD)/5_1_grt.odb STAGE_OUTPUT=$@ $(OPENROAD) flow/scripts/route.tcl > $(LOG)/5_2_route.log 2>&1 \
+		|| { tail -20 $(LOG)/5_2_route.log; exit 1; }
+	@grep "^timing:\|^check:\|^constraints:" $(LOG)/5_2_route.log
+
+$(BUILD)/final.odb: $(BUILD)/final.hash
+	STAGE_INPUT=$(BUILD)/5_2_route.odb STAGE_OUTPUT=$@ $(OPENROAD) flow/scripts/final.tcl > $(LOG)/6_final.log 2>&1 \
+		|| { tail -20 $(LOG)/6_final.log; exit 1; }
+	@grep "^timing:\|^check:\|^constraints:" $(LOG)/6_final.log
+
+# Stream out the GDS
+# KLayout reads the DEF through a run-time copy of the platform's technology
+# file that points at the kit's LEFs, and merges the kit's cell layouts. The
+# SRAM macros have no layout in the kit, so their cells stay empty.
+KLAYOUT_TECH := $(BUILD)/klayout.lyt
+CELL_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $(KLAYOUT_TECH) --reference-dir $(BUILD) \
+		--lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+		$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOG)/6_gds.log 2>&1 || { tail -20 $(LOG)/6_gds.log; exit 1; }
+	@grep "ERROR\|All LEF cells\|ignored" $(LOG)/6_gds.log | sort | uniq -c
 
 $(BUILD)/3_place.png: $(BUILD)/image.hash
 	klayout -zz -rd boxes_file=$(BUILD)/reports/3_place_boxes.txt -rd out_file=$@ -r flow/scripts/image.py

@@ -326,8 +326,22 @@ opened by that reset, or the bank would keep its old or random value.
 The clock tree is built from LVT buffers with the M5 wire model and its
 root near the die centre. An RVT tree was estimated at about 365 ps of
 insertion delay against the 350 ps limit, and the LVT tree is planned at
-300 ps. The macros' clock pins hang on the register tree, so the macro
-read and the index path both see the flops' clock.
+300 ps. Each clock port is buffered at its pin, so the port's driver sees
+one buffer input and that buffer drives the wire to the root.
+
+The tree is built only to the clock gates and the ungated flops. Before it
+is built, the flow clones every clock gate by location, so that each clone
+drives at most 24 flops within 24 um and sits in the middle of them. A gate
+drives up to 813 flops across the die, and with a subtree of its own it put
+three or four buffer levels after the gate, which took the insertion delay
+to about 400 ps. With clones the gates are the leaves of the tree, and
+gated and ungated flops end at the same depth. The clones share their
+gate's enable and test enable, so the logic is unchanged.
+
+The SRAM clock pins load 25 fF each. Each SRAM gets a clock buffer of its
+own beside its pins, fed from the net that feeds the nearest ungated leaf
+buffer, so the SRAM is clocked at the depth of the flops that launch its
+address and data, and no leaf net carries the SRAM's load.
 
 Floorplan
 ---------

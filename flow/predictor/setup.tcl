@@ -64,3 +64,9 @@ set routing_adjustment 0.25
 # Placement
 set place_density 0.62
 set place_pad 1
+
+# Routing
+set route_hold_margin_ps 10
+set route_iterations 64
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set physical_cells {TAPCELL* FILLER* DECAP*}

@@ -1,0 +1,43 @@
+# Detailed routing
+
+source flow/lib/platform.tcl
+source flow/lib/corners.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+source $::env(FLOW_SETUP)
+set_thread_count $::env(NUM_THREADS)
+
+read_physical_views
+read_timing_views
+read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_wire_models
+
+# Route on M2 to M7 along the global guides
+set bottom_layer [lindex [split $signal_layers -] 0]
+set top_layer [lindex [split $signal_layers -] 1]
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc [report_file 5_2_route drc] -droute_end_iter $route_iterations -verbose 1
+
+# Check antennas
+# The kit's technology LEF has no antenna rules, so this check is expected to
+# find nothing, and it is kept to show that it ran.
+check_antennas -report_file [report_file 5_2_route antennas]
+
+# Fill the empty sites
+# Decap cells go first where they fit, then plain fillers close every gap.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supply {VDD VSS}
+
+write_db $::env(STAGE_OUTPUT)
+
+# Report timing on extracted parasitics
+# Extraction drops the router's patches, so it runs after the database is
+# written.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage_timing 5_2_route
+report_worst_paths 5_2_route 20
+report_cell_usage 5_2_route
