@@ -155,7 +155,9 @@ at the cause.
        weight changes of every older training in flight that shares a row
        and byte, saturation included, and its new bytes start from the
        older training's new bytes.
-     - bench runs ``same_row``, ``random``
+     - bench runs ``same_row`` (with 126 cases of two trainings of one row
+       two cycles apart, each with the sum at the threshold so that one
+       table's step decides), ``random``
    * - S2
      - With the queue at seven and a request every cycle, resolve R8
        transfers, and ``resolve_ready`` is still high in the next cycle
@@ -224,9 +226,11 @@ that time trainings were spaced four cycles apart instead of forwarded.
      - high
      - Trainings issue in consecutive idle cycles, with forwarding between
        trainings in flight as in R2 and S1.
-     - bench run ``workload`` (idle cycle in a fixed place), and trainings
-       in consecutive cycles in ``same_row`` and ``random``; no bench run
-       yet measures ``resolve_ready`` under paired idle cycles
+     - bench run ``workload``, whose second phase sends six requests and
+       two idle cycles in every eight with a resolve every five cycles and
+       measures ``resolve_ready`` low for 0 cycles
+       (``resolve_ready_low_cycles_paired``), and trainings in consecutive
+       cycles in ``same_row`` and ``random``
    * - T2
      - The requirements accept six to ten weight tables, but the metadata
        layout fits only eight, and the history fold is not defined beyond

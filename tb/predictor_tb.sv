@@ -205,6 +205,7 @@ module predictor_tb;
   int            latency_max = 0;
   logic          measure_ready = 1'b0;
   int            ready_low_cycles = 0;
+  int            ready_low_at [$];
   int            workload_requests = 0;
   int            workload_responses = 0;
   logic          measure_workload = 1'b0;
@@ -460,7 +461,10 @@ module predictor_tb;
       end
       if (core_cycle >= burst_first && core_cycle <= burst_last) burst_responses++;
     end
-    if (measure_ready && model.running_q && resolve_ready !== 1'b1) ready_low_cycles++;
+    if (measure_ready && model.running_q && resolve_ready !== 1'b1) begin
+      ready_low_cycles++;
+      if (ready_low_at.size() < 16) ready_low_at.push_back(model.release_cycle);
+    end
   endtask
 
   // Drive the core inputs for the next edge
@@ -825,6 +829,10 @@ module predictor_tb;
 
   // Runs
   task automatic test_workload();
+    int    requests_before;
+    int    transfers_before;
+    int    issued_before;
+    string low_cycles;
     start_up();
     ring_mode = RING_READS;
     ring_percent = 15;
@@ -858,6 +866,42 @@ module predictor_tb;
     $display("FIGURE resolve_ready_low_cycles %0d", ready_low_cycles);
     $display("FIGURE responses_per_request %0.4f", real'(workload_responses) / real'(workload_requests));
     $display("FIGURE response_latency_cycles %0d", latency_max);
+
+    // Repeat with the idle cycles in pairs, six requests and then two idle cycles in every eight
+    ready_low_cycles = 0;
+    ready_low_at.delete();
+    requests_before = requests_taken;
+    transfers_before = transfers;
+    issued_before = model.trainings_issued;
+    ring_mode = RING_READS;
+    fetch_pattern = 32'b0011_1111;
+    fetch_pattern_length = 8;
+    fetch_phase = 0;
+    fetch_mode = FETCH_PATTERN;
+    resolve_mode = RESOLVE_PERIODIC;
+    resolve_period = 5;
+    measure_ready = 1'b1;
+    note("workload: six requests then two idle cycles in every eight, a resolve every five cycles");
+    for (int i = 1; i <= 5; i++) begin
+      core_wait(1000);
+      note($sformatf("workload, paired idle cycles: %0d cycles, %0d requests, %0d resolves, %0d trainings issued, resolve_ready low in %0d cycles",
+                     i * 1000, requests_taken - requests_before, transfers - transfers_before,
+                     model.trainings_issued - issued_before, ready_low_cycles));
+    end
+    expect_true(requests_taken - requests_before == 3750, "the paired pattern requests in three cycles of four");
+    fetch_mode = FETCH_IDLE;
+    resolve_mode = RESOLVE_OFF;
+    quiesce();
+    measure_ready = 1'b0;
+    ring_mode = RING_QUIET;
+    ring_wait(3);
+    check_counters_against_traffic();
+    if (ready_low_cycles > 0) begin
+      low_cycles = "";
+      foreach (ready_low_at[i]) low_cycles = $sformatf("%s %0d", low_cycles, ready_low_at[i]);
+      note($sformatf("workload: resolve_ready low with paired idle cycles, first in cycles after the release:%s", low_cycles));
+    end
+    $display("FIGURE resolve_ready_low_cycles_paired %0d", ready_low_cycles);
   endtask
 
   task automatic test_burst();
@@ -1268,6 +1312,262 @@ module predictor_tb;
     check_counters_against_traffic();
   endtask
 
+  // Trainings two cycles apart on one row
+  //
+  // An older training of one slot issues in cycle c. Each of the cycles c+1 to c+3 is empty, or
+  // holds a request of the same block, a training of another block that shares no row, or the
+  // younger training of the same metadata and slot. The block is read in c+4 to c+7 and again
+  // after a third training. Every case starts from rows untrained in its slot, so the ten weights
+  // move together and the sums move in steps of ten. The sums sit on THRESHOLD, so the read in
+  // c+4 and the decision of a younger training in c+2 change when one table's step of the older
+  // training is left out, and every case checks that its planned reads show it.
+  localparam logic [42:0] PAIR_BASE = 43'h000_046a_4300;
+  localparam int PAIR_EMPTY = 0;
+  localparam int PAIR_REQUEST = 1;
+  localparam int PAIR_OTHER = 2;
+  localparam int PAIR_YOUNGER = 3;
+
+  logic         watching = 1'b0;
+  int           watch_issues [$];
+  logic [191:0] watch_issued [$];
+  int           watch_indexes [$];
+  int           pair_cases = 0;
+
+  // Record training issues and request indexes from the model
+  always @(core_tick) if (watching) begin
+    if (model.flight_valid[1]) begin
+      watch_issues.push_back(core_cycle);
+      watch_issued.push_back(model.flight_data[1]);
+    end
+    if (model.stage_one.valid) watch_indexes.push_back(core_cycle);
+  end
+
+  function automatic logic pair_updates(input int sum, input logic outcome, input int threshold);
+    return ((sum >= 0) != outcome) || (((sum < 0) ? -sum : sum) <= threshold);
+  endfunction
+
+  // Confidence of one slot read, and its direction when confident
+  function automatic logic [1:0] pair_read(input int sum, input int threshold);
+    logic confident;
+    confident = ((sum < 0) ? -sum : sum) > threshold;
+    return {confident, confident && sum >= 0};
+  endfunction
+
+  // Plan the slot reads in c+1 to c+7 and after the third training, at bits 2j+1 and 2j for
+  // c+j (j = 8 for the last). The younger training in c+2, or the read in c+4, leaves out one
+  // table's step of the older training when asked. A step moves every weight of the slot once,
+  // signs holds the history bits of the trainings, and the reads have all of them set.
+  function automatic logic [17:0] pair_plan(input int threshold, input int start, input logic [2:0] outcome,
+                                           input logic [9:0] signs, input int younger, input int table_number,
+                                           input logic leave_training, input logic leave_read);
+    int steps [4];
+    int factor;
+    int seen;
+    int sum;
+    logic [17:0] reads;
+    factor = 0;
+    for (int t = 0; t < 10; t++) factor = factor + (signs[t] ? 1 : -1);
+    steps[0] = start;
+    steps[1] = start + (outcome[0] ? 1 : -1);
+    steps[2] = steps[1];
+    if (younger != 0) begin
+      seen = 10 * steps[1] - ((leave_training && younger == 2) ? (outcome[0] ? 1 : -1) : 0);
+      if (pair_updates(seen, outcome[1], threshold)) steps[2] = steps[1] + (outcome[1] ? 1 : -1);
+    end
+    steps[3] = steps[2] + (pair_updates(10 * steps[2], outcome[2], threshold) ? (outcome[2] ? 1 : -1) : 0);
+    reads = '0;
+    for (int j = 1; j <= 7; j++) begin
+      sum = factor * ((younger != 0 && j >= younger + 4) ? steps[2] : (j >= 4) ? steps[1] : steps[0]);
+      if (j == 4 && leave_read) sum = sum - ((signs[table_number] == outcome[0]) ? 1 : -1);
+      reads[2 * j +: 2] = pair_read(sum, threshold);
+    end
+    reads[17:16] = pair_read(factor * steps[3], threshold);
+    return reads;
+  endfunction
+
+  task automatic pair_drain();
+    int guard;
+    guard = 0;
+    while (paced_resolves.size() > 0 || resolve_valid || model.queue_count != 0 || model.flight_valid != 0) begin
+      @(core_tick);
+      guard++;
+      if (guard > 200) fail("paired trainings did not drain");
+    end
+  endtask
+
+  // Settle the history on a block and take its metadata
+  task automatic pair_settle(input logic [42:0] block, output logic [159:0] metadata);
+    int index;
+    repeat (10) request_item(block, 2'b00);
+    idle_items(6);
+    core_items_drain();
+    kept_of(block, index);
+    metadata = kept_metadata[index];
+    expect_true(metadata[94:85] == 10'h3ff, "a repeated block is indexed with history bits 9 to 0 set");
+  endtask
+
+  // One case, on its own slot and block, with the contents of c+1 to c+3. Toward cases step the
+  // older training toward zero onto THRESHOLD, the others away from zero to THRESHOLD+1. Even
+  // slots sit on the positive side.
+  task automatic pair_case(input int threshold, input logic toward, input logic [9:0] signs,
+                           input int between [3], input logic [159:0] other);
+    logic [42:0]  block;
+    int           slot;
+    logic [159:0] metadata;
+    logic [159:0] trained;
+    logic         side;
+    int           start;
+    logic [2:0]   outcome;
+    int           younger;
+    logic [17:0]  plan;
+    logic [191:0] resolves [4];
+    int           issues [$];
+    int           offsets [$];
+    int           drive;
+    int           last_drive;
+    int           index;
+    int           first_response;
+    logic [1:0]   read;
+
+    block = PAIR_BASE + 43'(4 * (pair_cases / 8));
+    slot = pair_cases % 8;
+    pair_settle(block, metadata);
+    for (int t = 0; t < 10; t++) begin
+      expect_true(slot_weight(metadata, t, slot) == 0, $sformatf("paired rows untrained in table %0d, slot %0d", t, slot));
+      expect_true(metadata[7 * t +: 7] != other[7 * t +: 7], $sformatf("the other block has another row in table %0d", t));
+    end
+
+    // Plan the case and check that it shows a left-out step
+    side = (slot % 2) == 0;
+    start = toward ? threshold / 10 + 1 : (threshold + 1) / 10 - 1;
+    if (!side) start = -start;
+    outcome = {!side, side, toward ? !side : side};
+    younger = 0;
+    for (int i = 0; i < 3; i++) if (between[i] == PAIR_YOUNGER) younger = i + 1;
+    if (!pair_updates(10 * start, outcome[0], threshold)) fail("paired plan: the older training would not update");
+    plan = pair_plan(threshold, start, outcome, signs, younger, 0, 1'b0, 1'b0);
+    for (int t = 0; t < 10; t++) begin
+      if (younger == 2 && pair_plan(threshold, start, outcome, signs, younger, t, 1'b1, 1'b0) == plan)
+        fail($sformatf("paired plan: the younger training without table %0d's older step reads the same", t));
+      if (signs == 10'h3ff && pair_plan(threshold, start, outcome, signs, younger, t, 1'b0, 1'b1) == plan)
+        fail($sformatf("paired plan: the read in c+4 without table %0d's older step reads the same", t));
+    end
+
+    // Bring the slot to its start
+    trained = metadata;
+    trained[94:85] = signs;
+    for (int i = 0; i < ((start < 0) ? -start : start); i++) begin
+      if (!pair_updates(side ? 10 * i : -10 * i, side, threshold)) fail("paired plan: a start training would not update");
+      paced_resolves.push_back('{idle: 8'd0, data: make_resolve(trained, slot, side, 1'b0, 2'b00)});
+    end
+    pair_drain();
+    expect_true(slot_sum(trained, slot) == 10 * start, "paired slot at its start");
+    core_wait(8);
+
+    // Offer each resolve one cycle before its training issues, or two behind a request. The
+    // older training issues in cycle c, one cycle after the first drive.
+    resolves[0] = make_resolve(trained, slot, outcome[0], 1'b0, 2'b00);
+    resolves[1] = make_resolve(trained, slot, outcome[1], 1'b0, 2'b00);
+    resolves[2] = make_resolve(other, slot, 1'($urandom), 1'b0, 2'b00);
+    resolves[3] = make_resolve(trained, slot, outcome[2], 1'b0, 2'b00);
+    watch_issues.delete();
+    watch_issued.delete();
+    watch_indexes.delete();
+    watching = 1'b1;
+    first_response = kept_total;
+    paced_resolves.push_back('{idle: 8'd0, data: resolves[0]});
+    issues.push_back(0);
+    last_drive = 0;
+    idle_items(2);
+    for (int i = 1; i <= 3; i++) begin
+      if (between[i - 1] == PAIR_OTHER || between[i - 1] == PAIR_YOUNGER) begin
+        drive = (i > 1 && between[i - 2] == PAIR_REQUEST) ? i - 1 : i;
+        paced_resolves.push_back('{idle: 8'(drive - last_drive - 1), data: resolves[(between[i - 1] == PAIR_OTHER) ? 2 : 1]});
+        issues.push_back(i);
+        last_drive = drive;
+      end
+      if (between[i - 1] == PAIR_REQUEST) begin
+        request_item(block, 2'b00);
+        offsets.push_back(i);
+      end else begin
+        idle_items(1);
+      end
+    end
+    for (int i = 4; i <= 7; i++) begin
+      request_item(block, 2'b00);
+      offsets.push_back(i);
+    end
+    idle_items(6);
+    core_items_drain();
+    pair_drain();
+    watching = 1'b0;
+
+    // Check the schedule against the model
+    expect_true(watch_issues.size() == issues.size() && watch_issued[0] == resolves[0], "paired trainings issued");
+    foreach (issues[i]) begin
+      expect_true(watch_issues[i] == watch_issues[0] + issues[i], $sformatf("paired training issued in c+%0d", issues[i]));
+      if (issues[i] != 0)
+        expect_true(watch_issued[i] == resolves[(between[issues[i] - 1] == PAIR_OTHER) ? 2 : 1], "paired trainings issued in order");
+    end
+    expect_true(watch_indexes.size() == offsets.size(), "paired reads indexed");
+    foreach (offsets[i])
+      expect_true(watch_indexes[i] == watch_issues[0] + offsets[i], $sformatf("paired read indexed in c+%0d", offsets[i]));
+
+    // Train a third time, then read once more
+    paced_resolves.push_back('{idle: 8'd0, data: resolves[3]});
+    pair_drain();
+    core_wait(8);
+    request_item(block, 2'b00);
+    offsets.push_back(8);
+    idle_items(6);
+    core_items_drain();
+
+    // Compare the model's reads with the plan
+    expect_true(kept_total - first_response == offsets.size(), "one response for every paired read");
+    foreach (offsets[i]) begin
+      index = (first_response + i) % KEPT;
+      read = {kept_confident[index][slot], kept_confident[index][slot] && kept_taken[index][slot]};
+      expect_true(kept_metadata[index][143:0] == metadata[143:0], "paired reads index the trained rows");
+      expect_true(read == plan[2 * offsets[i] +: 2], $sformatf("paired read in c+%0d of slot %0d reads %b, planned %b",
+                                                              offsets[i], slot, read, plan[2 * offsets[i] +: 2]));
+    end
+    pair_cases++;
+  endtask
+
+  // Younger trainings in c+2 on every slot, behind an empty cycle, a request or another
+  // block's training, in three groups: toward zero onto THRESHOLD 20, the same with table 9's
+  // history bit clear in the trainings, and away from zero to THRESHOLD 29. Then reads with no
+  // younger training and every mix of empty cycles, requests and other trainings in c+1 to c+3,
+  // under both THRESHOLDs.
+  task automatic same_row_pairs();
+    logic [159:0] other;
+    int           between [3];
+    string        detail;
+    fetch_mode = FETCH_IDLE;
+    pair_drain();
+    core_wait(8);
+    pair_settle(PAIR_BASE + 43'd124, other);
+    for (int group = 0; group < 3; group++) begin
+      set_settings(5'h1f, (group == 2) ? 10'd29 : 10'd20);
+      for (int first = PAIR_EMPTY; first <= PAIR_OTHER; first++)
+        for (int slot = 0; slot < 8; slot++) begin
+          between = '{first, PAIR_YOUNGER, PAIR_REQUEST};
+          pair_case((group == 2) ? 29 : 20, group != 2, (group == 1) ? 10'h1ff : 10'h3ff, between, other);
+        end
+      detail = (group == 1) ? ", table 9's history bit clear" : "";
+      note({$sformatf("same_row: %0d cases of trainings two cycles apart on one row, THRESHOLD %0d", pair_cases,
+                      model.core_threshold), detail});
+    end
+    for (int group = 0; group < 2; group++) begin
+      set_settings(5'h1f, group ? 10'd29 : 10'd20);
+      for (int mix = 0; mix < 27; mix++) begin
+        between = '{mix % 3, (mix / 3) % 3, mix / 9};
+        pair_case(group ? 29 : 20, !group, 10'h3ff, between, other);
+      end
+      note($sformatf("same_row: %0d cases, reads in c+4 with every mix of c+1 to c+3 at THRESHOLD %0d", pair_cases, model.core_threshold));
+    end
+  endtask
+
   task automatic test_same_row();
     int index;
     logic [159:0] metadata;
@@ -1327,6 +1627,7 @@ module predictor_tb;
       core_wait(8);
       note($sformatf("same_row: burst %0d trained, %0d trainings so far", burst, model.trainings_issued));
     end
+    same_row_pairs();
     quiesce();
     check_counters_against_traffic();
   endtask
