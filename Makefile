@@ -19,7 +19,7 @@ OPENROAD := openroad -no_init -exit
 LOG := $(BUILD)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: all synth scan floorplan pdn place cts grt route final gds views image check-clock check-vt check-disturbed checks signoff flow-ci check-floorplan early ci clean FORCE
+.PHONY: all synth scan floorplan pdn place cts grt route final gds views image check-clock check-vt check-disturbed check-scan check-reset checks signoff flow-ci check-floorplan early ci clean FORCE
 all: place image
 
 synth: $(BUILD)/synth.v
@@ -43,12 +43,12 @@ flow-ci: place
 # that must fail the check
 check-floorplan: $(BUILD)/3_place.odb
 	FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
-	PLACED_DB=$< FAULT_DB=$(BUILD)/fault.odb $(OPENROAD) tests/cases/floorplan_fault.tcl > $(LOG)/fault.log 2>&1
-	! FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(BUILD)/fault.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	PLACED_DB=$< FAULT_DB=$(BUILD)/fault.odb FLOORPLAN_DB=$(BUILD)/2_floorplan.odb \
+		FAULT_FLOORPLAN_DB=$(BUILD)/fault_floorplan.odb $(OPENROAD) tests/cases/floorplan_fault.tcl > $(LOG)/fault.log 2>&1
+	! FLOORPLAN_DB=$(BUILD)/fault_floorplan.odb PLACED_DB=$(BUILD)/fault.odb $(OPENROAD) scripts/check_floorplan.tcl \
 		> $(LOG)/fault_check.log 2>&1
-	grep -q "pins *FAIL" $(LOG)/fault_check.log && grep -q "keepout *FAIL" $(LOG)/fault_check.log \
-		&& grep -q "macro_row *FAIL" $(LOG)/fault_check.log && grep -q "scan_chains *FAIL" $(LOG)/fault_check.log
-	@echo "check-floorplan: the faulted copy fails pins, keepout, macro_row and scan_chains"
+	for item in utilization pins keepout macro_row scan_chains; do grep -q "$$item *FAIL" $(LOG)/fault_check.log || exit 1; done
+	@echo "check-floorplan: the faulted copy fails utilization, pins, keepout, macro_row and scan_chains"
 
 # Constraints and taps at sign-off, on the placed database
 early: $(BUILD)/3_place.odb
@@ -100,7 +100,30 @@ views: $(BUILD)/final.odb
 	cp $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.gds $(VIEWS)/
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 
-checks: check-floorplan check-clock check-vt check-disturbed
+# Scan shift through every chain and the four-state reset simulation, on the
+# final netlist. The chains are those that placement stitched.
+CHAIN_LIST := $(BUILD)/reports/3_place_scan_chains.txt
+
+check-scan: $(BUILD)/final.odb
+	NETLIST_DB=$< CHAIN_LIST=$(CHAIN_LIST) $(OPENROAD) scripts/scan_shift.tcl
+	NETLIST_DB=$< CHAIN_LIST=$(CHAIN_LIST) FAULT_DB=$(BUILD)/scan_fault.odb \
+		$(OPENROAD) tests/cases/scan_shift_fault.tcl > $(LOG)/scan_fault.log 2>&1
+	! NETLIST_DB=$(BUILD)/scan_fault.odb CHAIN_LIST=$(CHAIN_LIST) NETSIM_DIR=$(BUILD)/netsim/scan_fault \
+		$(OPENROAD) scripts/scan_shift.tcl > $(LOG)/scan_fault_check.log 2>&1
+	tail -n 1 $(LOG)/scan_fault_check.log | grep -q "^scan_shift: FAIL wrong bits out of chain 3, chain 5$$"
+	! NETLIST_DB=$< CHAIN_LIST=$(BUILD)/no_such_list.txt $(OPENROAD) scripts/scan_shift.tcl > $(LOG)/scan_missing.log 2>&1
+	tail -n 1 $(LOG)/scan_missing.log | grep -q "^scan_shift: FAIL missing file"
+	@echo "check-scan: the faulted copy fails chains 3 and 5, and a missing chain list fails"
+
+check-reset: $(BUILD)/final.odb
+	NETLIST_DB=$< $(OPENROAD) scripts/reset_xprop.tcl
+	NETLIST_DB=$< FAULT_DB=$(BUILD)/reset_fault.odb $(OPENROAD) tests/cases/reset_xprop_fault.tcl > $(LOG)/reset_fault.log 2>&1
+	! NETLIST_DB=$(BUILD)/reset_fault.odb NETSIM_DIR=$(BUILD)/netsim/reset_fault \
+		$(OPENROAD) scripts/reset_xprop.tcl > $(LOG)/reset_fault_check.log 2>&1
+	tail -n 1 $(LOG)/reset_fault_check.log | grep -q "^reset_xprop: FAIL unknown after the reset: .*resolve_ready"
+	@echo "check-reset: the copy without a core reset leaves resolve_ready unknown"
+
+checks: check-floorplan check-clock check-vt check-disturbed check-scan check-reset
 
 # Full sign-off
 # From a clean checkout this rebuilds every stage to the GDS, runs the own

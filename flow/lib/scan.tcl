@@ -117,11 +117,22 @@ proc stitch_scan_chains {chain_file} {
         set clock [expr {$index < $::scan_core_chains ? "core_clk" : "ring_clk"}]
         set order [order_strip $flops]
 
-        # Move a synchronizer's first stage off the end of the chain
-        set last [lindex $order end]
-        if {[string match *_sync.first_stage* [$last getName]]} {
-            set order [linsert [lrange $order 0 end-1] end-1 $last]
+        # End the chain on a flop with a reset
+        # A scan output is a plain output in functional mode, so its last flop
+        # must be known from the reset on. That flop is the one with a
+        # synchronous reset (Yosys names it \$_SDFF*) latest in the order,
+        # which is never a synchronizer's first stage.
+        set last ""
+        for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
+            if {[string match {*$_SDFF*} [[lindex $order $position] getName]]} {
+                set last [lindex $order $position]
+                break
+            }
         }
+        if {$last eq ""} {
+            error "scan: chain $index has no flop with a reset to end on"
+        }
+        set order [concat [lreplace $order $position $position] [list $last]]
 
         # Drive the first scan input from a buffer at the scan_in pin
         set input_port [$block findBTerm "scan_in\[$index\]"]

@@ -32,6 +32,7 @@ repair_timing -hold -hold_margin $route_hold_margin_ps
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file 5_1_grt overflow_repaired]
+global_connect
 estimate_parasitics -global_routing
 
 # Report and check

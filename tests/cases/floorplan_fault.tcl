@@ -4,7 +4,8 @@
 # check must report: a weight table turned to face away from its channel, a
 # request pin moved to the south edge, and the M3 blockage of the keep-out
 # removed, and the ring clock's scan output taken from the end of a core
-# clock chain.
+# clock chain. A copy of the floorplan gets 3,000 extra decap cells, about
+# 2 % of the free area, so that its starting utilization is off target.
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
 
@@ -48,3 +49,15 @@ $ring_output connect $core_end
 puts "floorplan_fault: scan_out\[7\] fed from the end of chain 0"
 
 write_db $::env(FAULT_DB)
+
+# Add cell area to a copy of the floorplan
+set floorplan [odb::dbDatabase_create]
+odb::read_db $floorplan $::env(FLOORPLAN_DB)
+set floorplan_block [[$floorplan getChip] getBlock]
+set decap [$floorplan findMaster DECAPx10_ASAP7_75t_R]
+for {set index 0} {$index < 3000} {incr index} {
+    odb::dbInst_create $floorplan_block $decap "fault_decap_$index"
+}
+odb::write_db $floorplan $::env(FAULT_FLOORPLAN_DB)
+puts "floorplan_fault: 3000 decap cells added to the floorplan copy"
+
