@@ -19,7 +19,7 @@ OPENROAD := openroad -no_init -exit
 LOG := $(BUILD)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: all synth scan floorplan pdn place cts grt route final gds views image check-clock check-vt check-disturbed check-scan check-reset checks signoff flow-ci check-floorplan early ci clean FORCE
+.PHONY: all synth scan floorplan pdn place cts grt route eco final gds views image check-clock check-vt check-disturbed check-scan check-reset checks signoff flow-ci check-floorplan early ci clean FORCE
 all: place image
 
 synth: $(BUILD)/synth.v
@@ -30,6 +30,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 image: $(BUILD)/3_place.png
@@ -172,7 +173,10 @@ $(BUILD)/grt.hash: $(BUILD)/4_cts.odb FORCE
 $(BUILD)/route.hash: $(BUILD)/5_1_grt.odb FORCE
 	$(call hash_inputs,route,$< flow/scripts/route.tcl $(LIBRARY) $(REPORTS) $(SETUP) constraints/func.sdc,)
 
-$(BUILD)/final.hash: $(BUILD)/5_2_route.odb FORCE
+$(BUILD)/eco.hash: $(BUILD)/5_2_route.odb FORCE
+	$(call hash_inputs,eco,$< flow/scripts/eco.tcl flow/$(DESIGN)/eco.tcl $(LIBRARY) $(REPORTS) $(SETUP) constraints/func.sdc,)
+
+$(BUILD)/final.hash: $(BUILD)/5_3_eco.odb FORCE
 	$(call hash_inputs,final,$< flow/scripts/final.tcl $(LIBRARY) $(REPORTS) $(SETUP) constraints/func.sdc,)
 
 $(BUILD)/image.hash: $(BUILD)/3_place.odb FORCE
@@ -222,8 +226,13 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.hash
 		|| { tail -20 $(LOG)/5_2_route.log; exit 1; }
 	@grep "^timing:\|^check:\|^constraints:" $(LOG)/5_2_route.log
 
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.hash
+	STAGE_INPUT=$(BUILD)/5_2_route.odb STAGE_OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl > $(LOG)/5_3_eco.log 2>&1 \
+		|| { tail -20 $(LOG)/5_3_eco.log; exit 1; }
+	@grep "^timing:\|^check:\|^constraints:" $(LOG)/5_3_eco.log
+
 $(BUILD)/final.odb: $(BUILD)/final.hash
-	STAGE_INPUT=$(BUILD)/5_2_route.odb STAGE_OUTPUT=$@ $(OPENROAD) flow/scripts/final.tcl > $(LOG)/6_final.log 2>&1 \
+	STAGE_INPUT=$(BUILD)/5_3_eco.odb STAGE_OUTPUT=$@ $(OPENROAD) flow/scripts/final.tcl > $(LOG)/6_final.log 2>&1 \
 		|| { tail -20 $(LOG)/6_final.log; exit 1; }
 	@grep "^timing:\|^check:\|^constraints:" $(LOG)/6_final.log
 

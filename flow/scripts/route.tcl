@@ -15,10 +15,8 @@ read_constraints $func_sdc
 set_wire_models
 
 # Route on M2 to M7 along the global guides
-set bottom_layer [lindex [split $signal_layers -] 0]
-set top_layer [lindex [split $signal_layers -] 1]
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc [report_file 5_2_route drc] -droute_end_iter $route_iterations -verbose 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc [report_file 5_2_route drc] -droute_end_iter $route_iterations -verbose 1
 
 # Check antennas
 # The kit's technology LEF has no antenna rules, so this check is expected to
