@@ -19,7 +19,7 @@ OPENROAD := openroad -no_init -exit
 LOG := $(BUILD)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: all synth scan floorplan pdn place cts grt route eco final gds views image check-clock check-vt check-disturbed check-scan check-reset checks signoff flow-ci check-floorplan early ci clean FORCE
+.PHONY: image-final all synth scan floorplan pdn place cts grt route eco final gds views image check-clock check-vt check-disturbed check-scan check-reset checks signoff flow-ci check-floorplan early ci clean FORCE
 all: place image
 
 synth: $(BUILD)/synth.v
@@ -34,6 +34,7 @@ eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 image: $(BUILD)/3_place.png
+image-final: $(BUILD)/final.png
 
 # The CI flow stops after placement, whose checks fail the run on an
 # unconstrained endpoint, an unmatched constraint, an illegal macro or an
@@ -254,6 +255,9 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOG)/6_gds.log 2>&1 || { tail -20 $(LOG)/6_gds.log; exit 1; }
 	@grep "ERROR\|All LEF cells\|ignored" $(LOG)/6_gds.log | sort | uniq -c
+
+$(BUILD)/final.png: $(BUILD)/final.odb
+	klayout -zz -rd boxes_file=$(BUILD)/reports/final_boxes.txt -rd out_file=$@ -r flow/scripts/image.py
 
 $(BUILD)/3_place.png: $(BUILD)/image.hash
 	klayout -zz -rd boxes_file=$(BUILD)/reports/3_place_boxes.txt -rd out_file=$@ -r flow/scripts/image.py

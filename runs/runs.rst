@@ -2,11 +2,12 @@ Runs
 ====
 
 Every figure is at SS (0.63 V, 100 C) with 5 % derates on cells and nets,
-10 % on the macros' typical-only views and 32 ps of setup uncertainty, on
-parasitics estimated from placement; hold is at FF with 8 ps. No run has
-reached global routing yet, so overflow and DRC counts are not available.
-The macros have typical-only timing views, so every timing figure is an
-estimate.
+10 % on the macros' typical-only views and 32 ps of setup uncertainty; hold
+is at FF with 8 ps. Placement and clock-tree runs use parasitics estimated
+from placement, global-route runs those of the global route, and routed
+runs extracted parasitics. Placement runs have ideal clocks. The macros
+have typical-only timing views, so every timing figure is an estimate.
+Cell counts leave out taps, fill and decap.
 
 .. list-table::
    :header-rows: 1
@@ -92,11 +93,44 @@ estimate.
      - not run
      - 45,547
      - 6,852
+   * - place-10-c
+     - 10
+     - placement
+     - -3.2
+     - -15.0
+     - +8.3
+     - 0
+     - not run
+     - 45,658
+     - 6,861
+   * - cts-10-a
+     - 10
+     - clock tree
+     - -1.9
+     - -7.9
+     - +12.6
+     - not run
+     - not run
+     - 49,143
+     - 7,377
+   * - grt-10-a
+     - 10
+     - global route
+     - -1.8
+     - -6.5
+     - +10.4
+     - 0
+     - not run
+     - 49,214
+     - 7,385
 
 Runs place-08-a and place-08-b were on the first complete RTL, place-08-e
 on the RTL with trainings issued back to back, and the place-10 runs on the
-final RTL. place-10-b is the run that the README quotes; its die is
-187.11 x 124.74 um.
+final RTL. place-10-c (commit d4b036a) adds the scan chains stitched by
+location, and cts-10-a and grt-10-a continue from it; the die is
+187.11 x 124.74 um. Its trial global route after placement had no
+overflow. The overflow of grt-10-a is that of its first global route;
+the reroute after repair reported no congestion.
 
 Records
 -------
@@ -105,3 +139,5 @@ Records
 * placement-timing.rst: from -438 ps to -2.9 ps at placement.
 * mutants-netlist-reading.rst: the bench failing on the netlist as Yosys
   reads it, and the RTL change that cured it.
+* clock-tree.rst: from 445 ps of insertion and 100 ps of skew to 332 ps
+  and 44 ps, by clock gates cloned to the leaves.

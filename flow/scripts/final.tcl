@@ -21,6 +21,7 @@ set output [file rootname $::env(STAGE_OUTPUT)]
 write_db $output.odb
 write_def $output.def
 write_verilog -remove_cells $physical_cells $output.v
+write_layout_boxes final
 
 # Report timing on extracted parasitics
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
