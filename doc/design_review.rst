@@ -91,8 +91,10 @@ First review
      - high
      - LVT clock buffers with the M5 wire model, root near the die centre,
        300 ps planned.
-     - clock-tree run with the skew and insertion-delay script (not run
-       yet)
+     - clock-tree run cts-10-a with ``scripts/clock_skew.tcl``: 332.4 ps
+       of insertion and 44.2 ps of skew at SS on estimated parasitics, after
+       the clock gates were cloned to the leaves (runs/clock-tree.rst); the
+       same script on the routed block in ``make signoff``
    * - R9
      - Eleven macros with 14 um channels need 176 um, wider than a die of
        about 176 um at 48 %. The keep-out was written as 37 x 41 um instead
@@ -101,7 +103,8 @@ First review
      - Channels of 10 to 12 um keep the row near 160 um and within 90 % of
        the width, and the chooser leaves the row if it must. The keep-out
        is computed from the outline.
-     - floorplan check script in CI, on every placed database
+     - floorplan check script in CI, on every placed database (row of
+       157.96 um against 168.40 um allowed in place-10-c)
    * - R10
      - The macros alone put about 2.3 W/mm2 on the row, and one feed point
        per bump was measured at 2.7 % drop at 1.6 W/mm2.

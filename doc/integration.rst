@@ -67,6 +67,22 @@ Place the bumps on that pitch over the block, or allow for a larger drop.
 The block's share of the 2 % drop limit is its own, since the block is
 signed off flat.
 
+Views
+-----
+
+``make views`` writes the block's views for integration into
+``build/predictor/views``: the GDS, an abstract LEF, a Liberty timing model
+for each corner (slow, fast and typical), the netlist, the SPEF and the
+constraints of both modes. Each timing model is written in a session that
+loads its own corner only, and without the port driver of the block's own
+constraints, so that the chip level adds its own. The clock insertion delay
+inside the block is about 330 ps at the slow corner, and the port budgets
+count from the mean clock arrival at the registers, so the chip's clock
+tree must balance ``core_clk`` at the block's pin against that latency.
+
+The SRAM macros have typical-only timing views, so the slow and fast models
+are estimates on the paths through them.
+
 Revisions
 ---------
 

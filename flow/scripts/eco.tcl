@@ -71,11 +71,19 @@ global_route -end_incremental
 puts "eco: $changed_cells cells added, resized or moved, [dict size $changed_nets] nets to route again"
 
 # Route the changed nets
-set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc [report_file 5_3_eco drc] -droute_end_iter $route_iterations -verbose 1
+# With nothing changed, the routed wires stand as they are.
+if {$changed_cells} {
+    detailed_route -output_drc [report_file 5_3_eco drc] -droute_end_iter $route_iterations -verbose 1
+}
 
 # Fill again
-filler_placement $fill_cells
+set fill_masters {}
+foreach vt $place_vts {
+    foreach cell $fill_cells {
+        lappend fill_masters [regsub {_R$} $cell _$vt]
+    }
+}
+filler_placement $fill_masters
 check_placement -verbose
 global_connect
 check_supply {VDD VSS}

@@ -18,6 +18,9 @@ set_wire_models
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc [report_file 5_2_route drc] -droute_end_iter $route_iterations -verbose 1
 
+# Save the routed database before fill
+write_db $::env(STAGE_OUTPUT)
+
 # Check antennas
 # The kit's technology LEF has no antenna rules, so this check is expected to
 # find nothing, and it is kept to show that it ran.
@@ -25,7 +28,14 @@ check_antennas -report_file [report_file 5_2_route antennas]
 
 # Fill the empty sites
 # Decap cells go first where they fit, then plain fillers close every gap.
-filler_placement $fill_cells
+# A gap beside LVT cells takes the LVT masters of the same cells.
+set fill_masters {}
+foreach vt $place_vts {
+    foreach cell $fill_cells {
+        lappend fill_masters [regsub {_R$} $cell _$vt]
+    }
+}
+filler_placement $fill_masters
 check_placement -verbose
 global_connect
 check_supply {VDD VSS}

@@ -26,7 +26,7 @@ set_drive 0 [all_inputs]
 # Write the timing model of this corner
 set folder $::env(VIEW_FOLDER)
 file mkdir $folder
-write_timing_model -corner $corner -library_name ${design_name}_$corner $folder/${design_name}_$corner.lib
+write_timing_model -scene $corner -library_name ${design_name}_$corner $folder/${design_name}_$corner.lib
 puts "views: $folder/${design_name}_$corner.lib"
 
 # Write the abstract and the constraints once
