@@ -177,7 +177,7 @@ $(BUILD)/route.hash: $(BUILD)/5_1_grt.odb FORCE
 $(BUILD)/eco.hash: $(BUILD)/5_2_route.odb FORCE
 	$(call hash_inputs,eco,$< flow/scripts/eco.tcl flow/$(DESIGN)/eco.tcl $(LIBRARY) $(REPORTS) $(SETUP) constraints/func.sdc,)
 
-$(BUILD)/final.hash: $(BUILD)/5_3_eco.odb FORCE
+$(BUILD)/final.hash: $(BUILD)/5_2_route.odb FORCE
 	$(call hash_inputs,final,$< flow/scripts/final.tcl $(LIBRARY) $(REPORTS) $(SETUP) constraints/func.sdc,)
 
 $(BUILD)/image.hash: $(BUILD)/3_place.odb FORCE
@@ -232,8 +232,10 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/eco.hash
 		|| { tail -20 $(LOG)/5_3_eco.log; exit 1; }
 	@grep "^timing:\|^check:\|^constraints:" $(LOG)/5_3_eco.log
 
+# The final stage reads the routed database until the ECO stage, which
+# stops in repair on a routed database (RSZ-0074), joins the chain.
 $(BUILD)/final.odb: $(BUILD)/final.hash
-	STAGE_INPUT=$(BUILD)/5_3_eco.odb STAGE_OUTPUT=$@ $(OPENROAD) flow/scripts/final.tcl > $(LOG)/6_final.log 2>&1 \
+	STAGE_INPUT=$(BUILD)/5_2_route.odb STAGE_OUTPUT=$@ $(OPENROAD) flow/scripts/final.tcl > $(LOG)/6_final.log 2>&1 \
 		|| { tail -20 $(LOG)/6_final.log; exit 1; }
 	@grep "^timing:\|^check:\|^constraints:" $(LOG)/6_final.log
 

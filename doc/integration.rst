@@ -40,8 +40,8 @@ Branch unit
 Return every resolved branch, including those that were predicted
 correctly, so that the tables train. Fill ``resolve_data`` as the interface
 specification lays it out. The fields beyond the metadata are the slot, the
-outcome, the mispredicted bit, the kind of the resolved branch itself (call,
-return or other), and address bits [25:5] of the block that holds it. Set
+outcome, the mispredicted bit and the kind of the resolved branch itself
+(call, return or other). Bits [191:167] are reserved and ignored. Set
 the mispredicted bit for every branch that redirected fetch, whether the
 direction or the target was wrong, because it restores the histories and
 the call-context stack to the state that indexed the block.

@@ -24,8 +24,11 @@ write_verilog -remove_cells $physical_cells $output.v
 write_layout_boxes final
 
 # Report timing on extracted parasitics
+# The timer takes extracted parasitics only from a SPEF, so the extraction
+# is written and read back.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $output.spef
+read_spef $output.spef
 report_stage_timing final
 report_worst_paths final 20
 report_cell_usage final
