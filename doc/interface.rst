@@ -139,8 +139,10 @@ Ports
      - out
      - 8
      - both
-     - Scan chain outputs. Tied low in the RTL; the flow stitches the
-       chains.
+     - Scan chain outputs. Tied low in the RTL. The flow stitches the
+       chains, and in functional mode each output then shows the inverted
+       state of the last flop of its chain, a flop with a reset, so it is
+       known from the reset on but carries no function.
 
 Timing budgets at the ports (functional mode) are in the specification,
 section Port budgets. Every input except the resets is sampled by a flop with

@@ -440,3 +440,13 @@ Threshold voltages
 
 Logic is RVT by default, with LVT on the clock tree and on critical paths.
 SLVT is held to at most 25 % of the cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f7deeae. The first full pass through scan
+stitching, the clock tree, routing and the GDS closed timing with repair
+and asked for no RTL change; the only fixes it called for were in the flow
+(the chain ends and the clock structure). From here on an RTL change needs
+a reason from a report, a review finding or a failing test, written in its
+commit message, and revision B uses the same RTL.

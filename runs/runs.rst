@@ -123,11 +123,22 @@ Cell counts leave out taps, fill and decap.
      - not run
      - 49,214
      - 7,385
+   * - route-10-a
+     - 10
+     - routed, extracted
+     - -28.9
+     - -77.3
+     - +0.6
+     - 0
+     - 0
+     - 49,214
+     - 7,385
 
 Runs place-08-a and place-08-b were on the first complete RTL, place-08-e
 on the RTL with trainings issued back to back, and the place-10 runs on the
 final RTL. place-10-c (commit d4b036a) adds the scan chains stitched by
-location, and cts-10-a and grt-10-a continue from it; the die is
+location, and cts-10-a, grt-10-a and route-10-a (commit f9d830f, the
+final database timed at commit 7c850ee) continue from it; the die is
 187.11 x 124.74 um. Its trial global route after placement had no
 overflow. The overflow of grt-10-a is that of its first global route;
 the reroute after repair reported no congestion.
@@ -141,3 +152,5 @@ Records
   reads it, and the RTL change that cured it.
 * clock-tree.rst: from 445 ps of insertion and 100 ps of skew to 332 ps
   and 44 ps, by clock gates cloned to the leaves.
+* routing.rst: the lost first route, route-10-a, its timing on extracted
+  parasitics and the post-route repair that did not run yet.

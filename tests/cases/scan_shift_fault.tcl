@@ -21,25 +21,27 @@ proc read_chain {path index} {
 }
 
 # Follow a flop's output through buffers to the next scan input
+# The output may fan out to logic and to several buffers, and hold repair
+# can put a string of buffers in front of a scan input, so every buffer
+# branch is searched.
 proc next_scan_input {inst} {
-    set net [[$inst findITerm QN] getNet]
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set buffer ""
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-                return $iterm
-            }
-            if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-                set buffer [$iterm getInst]
+    set nets [list [[$inst findITerm QN] getNet]]
+    for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    return $iterm
+                }
+                if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                    lappend next [[[$iterm getInst] findITerm Y] getNet]
+                }
             }
         }
-        if {$buffer eq ""} {
-            break
-        }
-        set net [[$buffer findITerm Y] getNet]
+        set nets $next
     }
     error "scan_shift_fault: no scan input after [$inst getName]"
 }
