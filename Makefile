@@ -130,7 +130,7 @@ checks: check-floorplan check-clock check-vt check-disturbed check-scan check-re
 # Full sign-off
 # From a clean checkout this rebuilds every stage to the GDS, runs the own
 # checks and then the whole sign-off, and records its figures.
-signoff: $(BUILD)/final.gds views checks
+signoff: $(BUILD)/synth.v $(BUILD)/final.gds views checks
 	signoff run signoff/$(DESIGN).toml --record
 
 # Continuous integration

@@ -112,7 +112,9 @@ First review
      - Each feed is modelled as the M9 strap segments under a bump pad, at
        a pitch given in the integration notes, with the densest mesh over
        the row.
-     - sign-off ``ir`` check on the routed block (not run yet)
+     - sign-off ``ir`` check on the routed block route-10-a: 4.01 % on
+       VDD and 4.05 % on VSS at 98.1 mW, so the fix does not yet hold and
+       the item is open (runs/signoff.rst)
    * - R11
      - The local counters need about 2,480 um2, 62 % of a 93 x 43 um
        south-east quarter before repair, and revision B then adds 194 pins
@@ -120,8 +122,9 @@ First review
      - medium
      - The counter banks spread along the south band, and a 5 um lane
        along the east half of the south edge stays free of cells.
-     - placement density map in the run record; revision B's count of
-       disturbed instances (not run yet)
+     - density map of each placement run in its reports, and the routed
+       picture in the README; revision B's count of disturbed instances
+       (not run yet)
    * - R12
      - A loop branch resolves after its next iteration was predicted. The
        local history has moved, so the re-read local counter agrees with
