@@ -125,8 +125,10 @@ threads.
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and
 the hand-off views, runs the project's own checks and then the whole
-sign-off, and records its figures in `runs/signoff.csv`. It takes about
-three hours on 8 threads.
+sign-off, and records its figures in `runs/signoff.csv`. Its stages, the
+own checks and the sign-off run have each been run from this tree, adding
+up to about three hours on 8 threads, but the target has not yet been run
+end to end as one command from a clean checkout.
 
 | target | what it does |
 |---|---|
