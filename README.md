@@ -69,7 +69,7 @@ The checks of the sign-off run on the routed revision A database
 | slack | **fail**: setup -28.9 ps at SS; listed in `signoff/pending` |
 | electrical | **fail**: 3 pins at up to 321 ps against 320 ps of slew; listed |
 | ir | **fail**: 4.01 % and 4.05 % against 2 %; listed |
-| verdict | SIGNOFF FAIL, which the pending list turns into SIGNOFF OPEN |
+| verdict | SIGNOFF FAIL; the run came before `signoff/pending` existed, and every failed item is now listed in it |
 
 The run record is runs/signoff.rst. The die is 187.11 x 124.74 um and the
 measured starting utilization over the core less the keep-out is 47.9 %.
