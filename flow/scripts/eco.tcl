@@ -18,7 +18,11 @@ set_wire_models
 set block [ord::get_db_block]
 
 # Time the routed block
+# The timer takes extracted parasitics only from a SPEF, so the extraction
+# is written and read back.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(FLOW_BUILD)/5_3_eco_routed.spef
+read_spef $::env(FLOW_BUILD)/5_3_eco_routed.spef
 report_stage_timing 5_3_eco_routed
 
 # Hold every placed cell
@@ -34,9 +38,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair on the routed wires
-set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -start_incremental
+# Repair on the extracted parasitics
+# The nets that repair changes get placement estimates. Global routing is
+# started only afterwards, because its incremental mode makes repair build
+# each net from global routes, which a routed database does not hold
+# (RSZ-0074).
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 detailed_placement
@@ -44,7 +50,7 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
-# Unroute the nets of every added, resized or moved cell
+# Find the nets of every added, resized or moved cell
 set changed_nets {}
 set changed_cells 0
 foreach inst [$block getInsts] {
@@ -61,14 +67,24 @@ foreach inst [$block getInsts] {
         }
     }
 }
+puts "eco: $changed_cells cells added, resized or moved, [dict size $changed_nets] nets to route again"
+
+# Route the changed nets globally
+# Each changed net loses its wires and has its pins connected again inside
+# the incremental global route, which then gives it new guides.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
 dict for {name net} $changed_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
 }
 global_route -end_incremental
-puts "eco: $changed_cells cells added, resized or moved, [dict size $changed_nets] nets to route again"
 
 # Route the changed nets
 # With nothing changed, the routed wires stand as they are.
@@ -92,6 +108,8 @@ write_db $::env(STAGE_OUTPUT)
 
 # Report timing on extracted parasitics
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(FLOW_BUILD)/5_3_eco.spef
+read_spef $::env(FLOW_BUILD)/5_3_eco.spef
 report_stage_timing 5_3_eco
 report_worst_paths 5_3_eco 20
 report_cell_usage 5_3_eco
