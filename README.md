@@ -138,7 +138,7 @@ end to end as one command from a clean checkout.
 | `make cts` | clock tree with cloned clock gates, then repair |
 | `make grt` | global routing and repair |
 | `make route` | detailed routing, antenna check and fill |
-| `make eco` | post-route repair on extracted parasitics |
+| `make eco` | post-route repair on extracted parasitics (stops in repair on the routed database, so not yet in the chain) |
 | `make final` | final database, DEF, netlist and SPEF |
 | `make gds` | the GDS, streamed by KLayout |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
