@@ -14,7 +14,7 @@ gds-b: $(BUILD_B)/final.gds
 
 $(BUILD_B)/eco_b.hash: $(A_FINAL) FORCE
 	@mkdir -p $(LOG_B)
-	$(call hash_inputs,eco-b,$< $(basename $<).spef flow/scripts/eco_b.tcl flow/lib/eco.tcl $(SETUP_B) flow/$(DESIGN)/eco.tcl $(LIBRARY) $(REPORTS) $(SETUP) constraints/func_b.sdc,)
+	$(call hash_inputs,eco-b,$< $(basename $<).spef flow/scripts/eco_b.tcl flow/lib/eco.tcl flow/lib/split.tcl $(SETUP_B) flow/$(DESIGN)/eco.tcl $(LIBRARY) $(REPORTS) $(SETUP) constraints/func_b.sdc,)
 
 # The ECO routes the block into eco_b_routed.odb, and then chooses its cells
 # on its own extraction, which drops the router's patches from what that

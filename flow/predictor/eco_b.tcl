@@ -26,3 +26,14 @@ set repeater_master BUFx4_ASAP7_75t_L
 set repeater_spacing 70.0
 set repeater_prefix eco_b_repeater
 
+
+# Nets near the slew limit
+# B routes every net again. On run eco-b-10-a that raised the slew of one
+# net's loads by 5 % at SS, and the sign-off's extraction read the same pins
+# 9 % above this flow's figure at FF, so a load within 15 % of the limit at
+# any corner on revision A's extraction is at risk. Its net's loads are split
+# into groups of at most 16, each behind an LVT buffer.
+set split_slew_margin_pct 15
+set split_group_size 16
+set split_buffer_master BUFx6f_ASAP7_75t_L
+set split_prefix eco_b_split

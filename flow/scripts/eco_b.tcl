@@ -5,6 +5,7 @@ source flow/lib/corners.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
 source flow/lib/eco.tcl
+source flow/lib/split.tcl
 source $::env(FLOW_SETUP)
 set_thread_count $::env(NUM_THREADS)
 
@@ -25,6 +26,16 @@ set output [file rootname $::env(STAGE_OUTPUT)]
 # extraction of the same database is read.
 read_spef [file rootname $::env(STAGE_INPUT)].spef
 report_stage_timing eco_b_start
+
+# Find the loads near the slew limit on revision A's extraction
+# Every net is routed again below, and a net whose slew comes from its wire
+# is not mended by a stronger driver after the route. On run eco-b-10-a the
+# new route took the clock gates' SE pins on one scan_enable net of 65 loads
+# from 293 to 307 ps at SS, and the sign-off's extraction read them at 325 ps
+# at FF, 9 % above this flow's own figure there, against the limit of 320 ps.
+# So the nets of every load within the split margin at any corner are split
+# before the route.
+set split_pins [near_limit_pins $eco_slew_limit_ps $split_slew_margin_pct {slow fast}]
 
 # Record every cell before the ECO
 set before {}
@@ -228,8 +239,25 @@ lappend chain $output_buffer
 set length [spread_repeaters $chain $points $segments]
 puts [format "eco_b: resolve_ready from %s over %.1f um with %d repeaters" [$gate getName] $length $segments]
 
+# Split the nets near the slew limit
+# Each net's loads are divided by place into groups, each behind a new
+# buffer at its centre. The buffers are legalized with the repeaters.
+set split_master [$db findMaster $split_buffer_master]
+set split_buffers 0
+dict for {name net} [nets_of_pins $split_pins] {
+    set loads [llength [net_loads $net]]
+    set buffers [split_net $net $split_master $split_prefix $split_group_size]
+    foreach buffer $buffers {
+        dict set touched [$buffer getName] $buffer
+    }
+    incr split_buffers [llength $buffers]
+    puts "eco_b: net $name split, $loads loads behind [llength $buffers] buffers"
+}
+puts "eco_b: [llength $split_pins] loads within $split_slew_margin_pct % of the slew limit, $split_buffers split buffers added"
+
 # Legalize only what changed
-# Every unchanged cell is locked, so the legalizer moves only the repeaters.
+# Every unchanged cell is locked, so the legalizer moves only the repeaters
+# and the split buffers.
 set held {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $touched [$inst getName]]} {
@@ -267,7 +295,7 @@ dict for {name inst} $touched {
         }
     }
 }
-puts "eco_b: $added repeaters added, $moved cells moved and $resized resized, [dict size $changed_nets] nets to route again"
+puts "eco_b: $added repeaters and $split_buffers split buffers added, $moved cells moved and $resized resized, [dict size $changed_nets] nets to route again"
 
 # Route the block again
 # On a routed database read from disk, the detailed router took up the whole
