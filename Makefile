@@ -91,7 +91,8 @@ check-disturbed: $(BUILD)/final.odb
 # Hand-off views
 # Each corner's timing model is written in a session of its own.
 VIEW_CORNERS := slow fast typical
-# Arguments: build folder, log folder, constraint files
+# Arguments: build folder, log folder, constraint files of the functional and
+# the shift mode, which the folder holds as func.sdc and shift.sdc
 define write_views
 	for corner in $(VIEW_CORNERS); do \
 		VIEW_CORNER=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_FOLDER=$(1)/views STAGE_INPUT=$< \
@@ -99,7 +100,8 @@ define write_views
 		grep "^views:" $(2)/7_views_$$corner.log; \
 	done
 	cp $(1)/final.v $(1)/final.spef $(1)/final.gds $(1)/views/
-	cp $(3) $(1)/views/
+	cp $(word 1,$(3)) $(1)/views/func.sdc
+	cp $(word 2,$(3)) $(1)/views/shift.sdc
 endef
 
 views: $(BUILD)/final.odb
@@ -112,8 +114,8 @@ check-views: views
 	@grep "^read_" $(LOG)/read_views.log
 	python3 tests/cases/views_fault.py $(BUILD)/views $(BUILD)/views_fault > $(LOG)/views_fault_copy.log
 	! VIEW_FOLDER=$(BUILD)/views_fault $(OPENROAD) scripts/read_views.tcl > $(LOG)/views_fault.log 2>&1
-	tail -n 1 $(LOG)/views_fault.log | grep -q "^read_views: FAIL lef, sdc$$"
-	@echo "check-views: the faulted copy fails lef and sdc"
+	tail -n 1 $(LOG)/views_fault.log | grep -q "^read_views: FAIL corners, lef, sdc$$"
+	@echo "check-views: the faulted copy fails corners, lef and sdc"
 
 # Scan shift through every chain and the four-state reset simulation, on the
 # final netlist. The chains are those that placement stitched.

@@ -8,7 +8,8 @@ A_CHAIN_LIST ?= $(CHAIN_LIST)
 A_SYNTH ?= $(BUILD)/synth.v
 B_SPEF := SPEF_SLOW=$(BUILD_B)/final.spef SPEF_FAST=$(BUILD_B)/final.spef SPEF_TYPICAL=$(BUILD_B)/final.spef
 
-.PHONY: eco-b gds-b views-b timing-b checks-b signoff-b check-disturbed-b check-clock-b check-scan-b check-reset-b
+.PHONY: eco-b gds-b views-b timing-b checks-b signoff-b check-disturbed-b check-clock-b check-scan-b check-reset-b \
+	check-views-b
 eco-b: $(BUILD_B)/final.odb $(BUILD_B)/synth.v
 gds-b: $(BUILD_B)/final.gds
 
@@ -88,7 +89,14 @@ check-reset-b: $(BUILD_B)/final.odb
 		$(OPENROAD) scripts/reset_xprop.tcl > $(LOG_B)/reset_xprop.log 2>&1 || { tail -20 $(LOG_B)/reset_xprop.log; exit 1; }
 	tail -n 1 $(LOG_B)/reset_xprop.log
 
-checks-b: check-disturbed-b check-clock-b check-scan-b check-reset-b
+# The hand-off views of B are read back as A's are; the faulted copy of A's
+# views exercises the same script.
+check-views-b: views-b
+	FLOW_SETUP=$(SETUP_B) VIEW_FOLDER=$(BUILD_B)/views $(OPENROAD) scripts/read_views.tcl > $(LOG_B)/read_views.log 2>&1 \
+		|| { grep "^read_" $(LOG_B)/read_views.log; exit 1; }
+	@grep "^read_" $(LOG_B)/read_views.log
+
+checks-b: check-disturbed-b check-clock-b check-scan-b check-reset-b check-views-b
 
 # Full sign-off of revision B
 signoff-b: $(BUILD_B)/synth.v $(BUILD_B)/final.gds views-b checks-b

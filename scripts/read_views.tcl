@@ -159,6 +159,43 @@ dict for {corner file} $libs {
     }
 }
 
+# Order the corners by the models' clock-to-output delays
+# Each model is written in a session of its own: with several corners
+# loaded, a fast model takes the slow corner's clock-to-output delays and
+# hides hold misses at the chip level. The delay at the smallest load of each
+# rising-edge arc is read from each model's text, and the largest of them
+# must fall from slow to typical to fast.
+proc clock_to_output {file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set pattern {timing_type : rising_edge;\s+cell_(?:rise|fall)\(\w+\) \{\s+index_1\("[^"]*"\);\s+values\("\s*([0-9.eE+-]+)}
+    set largest ""
+    foreach {whole first} [regexp -all -inline $pattern $text] {
+        if {$largest eq "" || $first > $largest} {
+            set largest $first
+        }
+    }
+    return $largest
+}
+set delays {}
+dict for {corner file} $libs {
+    set delay [clock_to_output $file]
+    if {$delay eq ""} {
+        fail corners "no clock-to-output arc read from $file"
+    } else {
+        dict set delays $corner $delay
+    }
+}
+if {[dict size $delays] == 3} {
+    set text [join [lmap corner {slow typical fast} {format "%s %.1f ps" $corner [dict get $delays $corner]}] ", "]
+    if {[dict get $delays slow] > [dict get $delays typical] && [dict get $delays typical] > [dict get $delays fast]} {
+        pass corners "largest clock-to-output $text"
+    } else {
+        fail corners "largest clock-to-output not ordered by corner: $text"
+    }
+}
+
 # Read the GDS in KLayout
 set result [catch {exec klayout -zz -rd gds=$gds -rd top=$design_name -rd lef=$lef -r scripts/read_gds.py} output]
 puts $output

@@ -15,23 +15,50 @@ read_timing_views
 read_db $::env(STAGE_INPUT)
 read_spef -corner $corner [file rootname $::env(STAGE_INPUT)].spef
 set ::clock_tree_built 1
-read_sdc $func_sdc
 set_wire_models
 
-# Drop the port driver
-# The driver would otherwise be counted into every arc of the model, and the
-# chip level brings its own.
-set_drive 0 [all_inputs]
-
-# Write the timing model of this corner
+# Read the constraints without the port drivers
+# write_timing_model counts an input's driving cell into every arc of the
+# model, and the chip level brings its own drivers. set_drive 0 does not take
+# a driving cell away (on revision A's final database the scan_enable input
+# kept its 18.5 ps at SS with it), so the model is written from a copy of the
+# mode's constraints without its set_driving_cell lines.
 set folder $::env(VIEW_FOLDER)
 file mkdir $folder
+set handle [open $func_sdc]
+set lines [split [read $handle] \n]
+close $handle
+set kept {}
+set dropped 0
+foreach line $lines {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+        if {[string match {*\\} $line]} {
+            error "views: a set_driving_cell line of $func_sdc continues on the next line"
+        }
+        incr dropped
+        continue
+    }
+    lappend kept $line
+}
+if {!$dropped} {
+    error "views: no set_driving_cell line in $func_sdc"
+}
+set model_sdc $folder/model_$corner.sdc
+set handle [open $model_sdc w]
+puts -nonewline $handle [join $kept \n]
+close $handle
+read_sdc $model_sdc
+file delete $model_sdc
+puts "views: $func_sdc read without its $dropped set_driving_cell lines"
+
+# Write the timing model of this corner
 write_timing_model -scene $corner -library_name ${design_name}_$corner $folder/${design_name}_$corner.lib
 puts "views: $folder/${design_name}_$corner.lib"
 
-# Write the abstract and the constraints once
+# Write the abstract once
+# The constraints of both modes are the project's own files, copied into the
+# folder as they are.
 if {$corner eq [lindex $::env(VIEW_CORNERS) 0]} {
     write_abstract_lef -bloat_occupied_layers $folder/$design_name.lef
-    write_sdc $folder/${design_name}_func.sdc
-    puts "views: $folder/$design_name.lef and $folder/${design_name}_func.sdc"
+    puts "views: $folder/$design_name.lef"
 }
