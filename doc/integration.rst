@@ -187,16 +187,30 @@ and any redistribution layer, belongs to the chip and adds to it.
 Views
 -----
 
-``make views`` writes each revision's views into its build folder
-(``build/predictor/views`` for A, ``build/predictor_b/views`` for B): the
-GDS, an abstract LEF, a Liberty timing model for each corner (slow, fast
-and typical), the netlist, the SPEF and the constraints of both modes. The
-kit has one set of extraction rules, so one SPEF serves every corner. Each
-timing model is written in a session that loads its own corner only, and
-without the port driver of the block's own constraints, so that the chip
-level adds its own. ``make check-views`` reads them back: the netlist, the
-SPEF, both constraint files, the abstract and each timing model in
-OpenROAD, and the GDS in KLayout.
+``make views`` writes revision A's views into ``build/predictor/views``,
+and ``make views-b`` writes revision B's into ``build/predictor_b/views``:
+the GDS, an abstract LEF, a Liberty timing model for each corner (slow,
+fast and typical), the netlist, the SPEF and the constraints of both modes
+as ``func.sdc`` and ``shift.sdc`` (B's functional file holds B's budgets).
+The kit has one set of extraction rules, so one SPEF serves every corner.
+
+Each timing model is written in a session that loads its own corner only,
+because with several corners loaded the fast model takes the slow corner's
+clock-to-output delays. The models are written from a copy of the
+functional constraints without their ``set_driving_cell`` lines, so that
+no arc holds the block's assumed BUFx2 port driver and the chip level adds
+its own drivers. ``set_drive 0`` does not take a driving cell away: the
+models written that way before commit c9f161b held the driver in every arc
+(A's slow model: clock tree path 313.8 ps against 278.4 ps without it).
+
+``make check-views`` and ``make check-views-b`` read the views back: the
+netlist links against the kit's views, the SPEF annotates every driver
+that has a load, both constraint files read without a warning, the
+abstract has the netlist's ports, each timing model has the block's cell
+with every port, the models' largest clock-to-output delays fall from slow
+to typical to fast, and KLayout reads the GDS with one top cell of the
+abstract's size. The timing models' values are not compared with a flat
+timing of the block at the chip level; that was not run.
 
 Estimates
 ---------

@@ -9,7 +9,7 @@ A_SYNTH ?= $(BUILD)/synth.v
 B_SPEF := SPEF_SLOW=$(BUILD_B)/final.spef SPEF_FAST=$(BUILD_B)/final.spef SPEF_TYPICAL=$(BUILD_B)/final.spef
 
 .PHONY: eco-b gds-b views-b timing-b checks-b signoff-b check-disturbed-b check-clock-b check-scan-b check-reset-b \
-	check-views-b
+	check-views-b image-b
 eco-b: $(BUILD_B)/final.odb $(BUILD_B)/synth.v
 gds-b: $(BUILD_B)/final.gds
 
@@ -52,6 +52,11 @@ $(BUILD_B)/synth.v: $(A_SYNTH)
 
 $(BUILD_B)/final.gds: $(BUILD_B)/final.odb
 	$(call stream_gds,$(BUILD_B),$(LOG_B))
+
+# Layout picture of B, from the boxes that its final stage wrote
+image-b: $(BUILD_B)/final.png
+$(BUILD_B)/final.png: $(BUILD_B)/final.odb
+	klayout -zz -rd boxes_file=$(BUILD_B)/reports/final_boxes.txt -rd out_file=$@ -r flow/scripts/image.py
 
 views-b: $(BUILD_B)/final.odb $(BUILD_B)/final.gds
 	export FLOW_SETUP=$(SETUP_B); $(call write_views,$(BUILD_B),$(LOG_B),constraints/func_b.sdc constraints/shift.sdc)
