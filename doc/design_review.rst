@@ -393,3 +393,47 @@ Five cases found no fault: the longest input net (``resolve_data[162]``,
 on its leaf), the 4 % base (49,227 instances with fill, decap and taps left
 out on both sides) and the responses at 536 ps (``response_metadata[121]``
 at +189.8 ps in A).
+
+Found after the review
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two faults came to light in later runs, not in the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U8
+     - B's first ECO run (eco-b-10-a) failed the slew limit at FF on seven
+       clock-gate SE pins, up to 324.9 ps against 320 ps, on one
+       ``scan_enable`` net of 65 loads driven by a BUFx24. The net's slew
+       comes from its wire: the driver's output reads 32 ps and the pins
+       306 ps at SS. On A's extraction the same pins read 293 ps at SS,
+       while placement estimates put them at 103 ps, so A's repair, which
+       judges estimates, never saw them, and a stronger driver cannot mend
+       them. B's new route raised them by 5 %, and the sign-off read them
+       9 % above this flow's figure at FF.
+     - high
+     - Before its route, B finds every load within 15 % of the slew limit
+       at either corner on A's extraction and splits its net by place
+       into groups of at most 16 loads, each behind an LVT buffer at the
+       group's centre: 3 nets and 11 buffers.
+     - sign-off ``electrical`` on eco-b-10-b
+   * - U9
+     - The hand-off timing models held the block's assumed BUFx2 port
+       driver in every arc: ``set_drive 0`` does not take away a driving
+       cell that the constraints set. A's slow model gave a clock tree path
+       of 313.8 ps, 278.4 ps without the driver, and clock-to-output delays
+       35 ps long, which hides hold misses at the chip level.
+     - medium
+     - The models are written from a copy of the functional constraints
+       without their ``set_driving_cell`` lines. The read-back also orders
+       the models by their largest clock-to-output delay, and its faulted
+       copy, whose fast model holds the slow delays, must fail it.
+     - ``check-views`` and ``check-views-b`` in ``make signoff``
+

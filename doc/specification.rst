@@ -598,6 +598,17 @@ B starts from revision A's final database, so every miss of A that the ECO
 does not touch is also a miss of B. A post-route round of threshold-voltage
 swaps runs on B's own extraction, as in A.
 
+Every net is routed again, and a net whose slew comes from its wire is not
+mended by a stronger driver after the route. Before the route, the ECO
+therefore reads revision A's extraction at both corners and splits the net
+of every load within 15 % of the 320 ps slew limit: its loads are divided
+by place into groups of at most 16, each behind an LVT buffer
+(BUFx6f_ASAP7_75t_L) at the group's centre. The margin covers the 5 % that
+B's route added to such a net and the 9 % by which the sign-off read it
+above this flow's figure at FF (review row U8). On A's final database this
+splits three nets, the ``scan_enable`` nets of the clock gates among them,
+with 11 buffers.
+
 Flops and disturbed instances
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -619,19 +630,24 @@ decap left out of both the count and the base.
    * - Repeaters added
      - 65
      - 0.13 %
+   * - Split buffers added
+     - 11
+     - 0.02 %
    * - Flops moved or added, clock cells changed
      - 0
      - 0 %
    * - Disturbed instances
-     - 640
-     - 1.30 %
+     - 651
+     - 1.32 %
    * - Limit
      - 1,969
      - 4 %
 
-The counts are those of the ECO's log before routing, on revision A's
-previous database. Hold buffers and the post-route swaps add to them, so
-the figure that counts is that of ``make checks-b`` on B's final database.
+The counts are those of the ECO's log before routing (the split buffers
+from run eco-b-10-b, the rest from A's previous database, which gave the
+same repeaters). Hold buffers and the post-route swaps add to them, so the
+figure that counts is that of ``make checks-b`` on B's final database: 768
+instances, 1.56 %, in run eco-b-10-b.
 Fill is removed and placed again by the ECO, so it is left out on both
 sides of the share.
 

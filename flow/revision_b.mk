@@ -9,7 +9,7 @@ A_SYNTH ?= $(BUILD)/synth.v
 B_SPEF := SPEF_SLOW=$(BUILD_B)/final.spef SPEF_FAST=$(BUILD_B)/final.spef SPEF_TYPICAL=$(BUILD_B)/final.spef
 
 .PHONY: eco-b gds-b views-b timing-b checks-b signoff-b check-disturbed-b check-clock-b check-scan-b check-reset-b \
-	check-views-b image-b
+	check-views-b check-vt-b image-b
 eco-b: $(BUILD_B)/final.odb $(BUILD_B)/synth.v
 gds-b: $(BUILD_B)/final.gds
 
@@ -71,9 +71,10 @@ timing-b: $(BUILD_B)/final.odb
 
 # Own checks against revision A
 # The disturbed count covers the share of changed instances, added flops,
-# clock cells, macros and flop moves. The clock, scan and reset checks run
-# unchanged on B's database. Their faulted inputs are exercised by the checks
-# of revision A, since none of the scripts changed for B.
+# clock cells, macros and flop moves. The clock, scan, reset and threshold
+# voltage checks run unchanged on B's database. Their faulted inputs are
+# exercised by the checks of revision A, since none of the scripts changed
+# for B.
 check-disturbed-b: $(BUILD_B)/final.odb
 	BASE_DB=$(A_FINAL) ECO_DB=$< $(OPENROAD) scripts/disturbed.tcl > $(LOG_B)/disturbed.log 2>&1 \
 		|| { cat $(LOG_B)/disturbed.log; exit 1; }
@@ -101,7 +102,11 @@ check-views-b: views-b
 		|| { grep "^read_" $(LOG_B)/read_views.log; exit 1; }
 	@grep "^read_" $(LOG_B)/read_views.log
 
-checks-b: check-disturbed-b check-clock-b check-scan-b check-reset-b check-views-b
+check-vt-b: $(BUILD_B)/final.odb
+	DB=$< $(OPENROAD) scripts/vt_share.tcl > $(LOG_B)/vt_share.log 2>&1 || { grep "^vt_share" $(LOG_B)/vt_share.log; exit 1; }
+	grep "^vt_share: PASS" $(LOG_B)/vt_share.log
+
+checks-b: check-disturbed-b check-clock-b check-scan-b check-reset-b check-views-b check-vt-b
 
 # Full sign-off of revision B
 signoff-b: $(BUILD_B)/synth.v $(BUILD_B)/final.gds views-b checks-b

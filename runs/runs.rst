@@ -173,6 +173,16 @@ Cell counts leave out taps, fill and decap.
      - 0
      - 49,409
      - 7,424
+   * - eco-b-10-b
+     - 10
+     - revision B, routed, extracted
+     - +10.9
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 49,433
+     - 7,426
 
 Runs place-08-a and place-08-b were on the first complete RTL, place-08-e
 on the RTL with trainings issued back to back, and the place-10 runs on the
@@ -207,4 +217,7 @@ Records
 * closure-a.rst: route-10-b from a clean checkout, the sign-off that lost
   the router's patches, and the sign-off of the corrected build.
 * revision-b.rst: eco-b-10-a, revision B by ECO on A's final database, its
-  own checks and its sign-off with seven slew misses at FF.
+  own checks and its sign-off with seven slew misses at FF; eco-b-10-b, the
+  same with the nets near the slew limit split before the route.
+* release-1.0.rst: signoff-10-a, ``make signoff`` as one command for A and
+  then B on the stages of route-10-b and eco-b-10-b.
