@@ -1,5 +1,8 @@
-Release 1.0 sign-off runs (signoff-10-a)
-========================================
+Release 1.0 sign-off runs (signoff-10-a, signoff-10-b)
+======================================================
+
+signoff-10-a
+------------
 
 signoff-10-a is ``make signoff NUM_THREADS=8``, one command, in a clean
 checkout of commit f2f7a3e whose build folder held the stages of runs
@@ -53,3 +56,39 @@ clock tree, outline and pins pass with 0 changes.
 The check ``check-vt-b`` was added to ``make checks-b`` after this run; its
 figure above is from ``scripts/vt_share.tcl`` run alone on B's final
 database.
+
+signoff-10-b, the release
+-------------------------
+
+signoff-10-b is ``make signoff NUM_THREADS=8``, one command, in a clean
+checkout of commit 0458e70 (release 1.0, tagged ``v1.0``), with the same
+build folder. No stage input had changed, so every stage was reused by
+content hash again; the command ran the views, the own checks (with
+``check-vt-b`` now among B's) and both sign-off runs in 68 minutes, from
+04:08 to 05:17, with an exit status of 0::
+
+   read_views: PASS
+   check-views: the faulted copy fails corners, lef and sdc
+   SIGNOFF PASS predictor: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   disturbed: share        pass 768 of 49321 instances added, resized or moved, 1.56 % against 4 %; 0 removed (0.00 %) not counted
+   vt_share: PASS SLVT 0.00 % of 49433 cells, limit 25 %
+   read_views: PASS
+   SIGNOFF PASS predictor_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``--record`` wrote the same figures as signoff-10-a, so ``runs/signoff.csv``
+did not change.
+
+Then ``signoff run --release`` ran on the same checkout and build, each
+with its own ``--out``. The first two attempts, started beside the
+``make signoff`` run, were stopped by the kernel's out-of-memory killer
+after 20 minutes: three sign-off runs at about 11 GB each and their tools
+exceeded the machine's 47 GB. They ran again with at most two sign-off
+runs at once::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS predictor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS predictor_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both release runs pass with nothing open: no row stands in
+``signoff/pending``. Commit 0458e70 was then tagged ``v1.0``.

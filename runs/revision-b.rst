@@ -207,6 +207,22 @@ LVT takes 9.15 % of B's cells (4,522 of 49,433). The port timing, from
    timing: eco_b_func resolve_ready setup 78.2 ps at slow, hold 156.7 ps at fast
    timing: eco_b_func response setup 202.5 ps at slow, hold 50.4 ps at fast
 
+The budgets that bind B's ports are those of B's own limits file, listed
+ahead of the locked one. ``signoff run signoff/predictor_b.toml --only
+timing -v`` on eco-b-10-b (its own ``--out``, on the checkout of run
+signoff-10-a) passed the ``sdc`` items ``input_delay/func`` and
+``output_delay/func`` at 3 corners, and its effective constraints at SS
+hold::
+
+   set_input_delay 0.590000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {...counter[213][0]$_DFFE_PP_/CLK}] [get_ports {resolve_data[0]}]
+   set_output_delay 0.482000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {...}] [get_ports {resolve_ready}]
+   set_output_delay 0.536000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {...}] [get_ports {response_valid}]
+
+so 590 ps on the resolve inputs, 482 ps on ``resolve_ready`` and 536 ps on
+the responses are applied. That run passed 7 of its 8 checks; its verdict was
+SIGNOFF FAIL because ``electrical`` failed on the same two stale pending
+rows as below.
+
 The sign-off in run signoff-10-a passed every check but one item pair:
 the slew rows in ``signoff/pending`` now had nothing under them, which the
 sign-off fails until they are removed. The worst slew is 289.6 ps at FF

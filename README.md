@@ -24,23 +24,33 @@ review findings in [doc/design_review.rst](doc/design_review.rst) and the
 notes for chip integration in [doc/integration.rst](doc/integration.rst).
 The runs that gave the figures below are recorded in [runs/](runs/).
 
-## Status
+## Release 1.0 and status
 
-Both revisions pass their sign-off runs on the stage inputs of this
-commit. Revision A: `make signoff NUM_THREADS=8` on a clean checkout of
-commit f2f7a3e (run signoff-10-a, runs/release-1.0.rst) gave SIGNOFF PASS,
-28 checks, on A's database of run route-10-b (runs/closure-a.rst), whose
-stages it reused by content hash. Revision B: the same command went on to
-B's database of run eco-b-10-b (runs/revision-b.rst) and passed every check
-but one: the two rows of B's slew miss in `signoff/pending` had nothing
-left under them, which the sign-off fails until they are removed. This
-commit removes them and changes no stage input. The project's own checks
-pass on both revisions, and each also fails on its faulted input.
+Release 1.0 is commit 0458e70, tagged `v1.0`. Both revisions are
+**signed off** on it:
 
-Release 1.0 is declared on this commit, tagged `v1.0`, once `make signoff`
-on a clean checkout of it gives SIGNOFF PASS for A and for B and
-`signoff run --release` passes on both; runs/release-1.0.rst records those
-verdicts.
+* `make signoff NUM_THREADS=8`, one command on a clean checkout of
+  0458e70 (run signoff-10-b, runs/release-1.0.rst), gave SIGNOFF PASS for
+  revision A (28 checks) and then for revision B (29 checks, frozen
+  included), with every own check passing; A's own checks each also fail
+  on their faulted inputs. Its build folder held the stages of runs
+  route-10-b (A, runs/closure-a.rst) and eco-b-10-b (B,
+  runs/revision-b.rst), whose inputs equal 0458e70's, so make reused them
+  by content hash. Those stages were built by `make signoff` (A) and
+  `make eco-b` (B) from clean checkouts of earlier commits with the same
+  stage inputs. The command has not run from an empty build folder as one
+  piece; by the stage times (A's stages 188 minutes, B's ECO 96, the views,
+  checks and both sign-offs 68) that would take about six hours.
+* `signoff run --release` on the same checkout and build gave SIGNOFF PASS
+  for `signoff/predictor.toml` (29 checks) and for
+  `signoff/predictor_b.toml` (30 checks), the record of `runs/signoff.csv`
+  compared in both.
+
+Nothing stands in `signoff/pending`. What is not signed off, or holds only
+as an estimate, is in the list of weaknesses below: the figures through
+the SRAM macros rest on typical-only views, the macro power is counted
+twice over, and hold keeps only about 5 ps at FF. The figures below come
+from runs route-10-b and eco-b-10-b as judged in signoff-10-b.
 
 The RTL is frozen at commit f7deeae. From there on an RTL change needs a
 reason from a report, a review finding or a failing test, written in its
@@ -71,9 +81,10 @@ timing and power figure that includes them is an estimate.
 | Every request answered once | 1 response per request | 1.0 (bench `workload`) | same RTL |
 | `resolve_ready` low with requests 3 in 4, a resolve every 5 | 0 cycles | 0, and 0 with the idle cycles in pairs (bench `workload`) | same RTL |
 
-The checks of the sign-off runs in run signoff-10-a (`signoff run
+The checks of the sign-off runs in run signoff-10-b (`signoff run
 signoff/predictor.toml --record` and `signoff run signoff/predictor_b.toml
---record`, from `make signoff`; figures in `runs/signoff.csv`):
+--record`, from `make signoff` on commit 0458e70; figures in
+`runs/signoff.csv`):
 
 | Check | Revision A (route-10-b) | Revision B (eco-b-10-b) |
 |---|---|---|
@@ -82,10 +93,11 @@ signoff/predictor.toml --record` and `signoff run signoff/predictor_b.toml
 | size, equiv, rtl, structure, crossings | pass | pass |
 | placement, macros, grid, routing, drc, lvs | pass | pass |
 | corners, parasitics, slack, clocks, sdc, constrained, exceptions, goals | pass | pass |
-| electrical | pass | pass on every pin; failed only on the two stale rows of `signoff/pending`, which this commit removes |
+| electrical | pass | pass |
 | power, ir | pass, 98.2 mW, 1.38 % worst drop | pass, 98.3 mW, 1.38 % |
 | frozen | not applicable | pass: logic, clock tree, outline and pins unchanged but for the resolve pins |
-| verdict | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 28 passed, electrical failed on the stale rows |
+| verdict | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| `--release` | SIGNOFF PASS, 29 passed (record compared) | SIGNOFF PASS, 30 passed (record compared) |
 
 Known weaknesses and open items:
 
@@ -158,7 +170,7 @@ whole sign-off, records its figures in `runs/signoff.csv`, and then does
 the same for revision B from A's final database (`make signoff-b`). From
 nothing, revision A took about three hours on 8 threads (runs/closure-a.rst)
 and B's ECO takes about 100 minutes more. With every stage already built
-for the same inputs (run signoff-10-a), the command took 65 minutes: the
+for the same inputs (run signoff-10-b), the command took 68 minutes: the
 views, the own checks and the two sign-off runs.
 
 | target | what it does |
