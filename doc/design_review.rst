@@ -131,7 +131,7 @@ First review
        median 0.50, 90th percentile 0.55, maximum 0.62 in 10 um bins), the
        routed picture in the README, and the lane checked free by
        ``check-floorplan``; revision B's count of disturbed instances
-       (eco-b-10-a, not finished yet)
+       (eco-b-10-b: 768, 1.56 %)
    * - R12
      - A loop branch resolves after its next iteration was predicted. The
        local history has moved, so the re-read local counter agrees with
@@ -291,7 +291,8 @@ that time trainings were spaced four cycles apart instead of forwarded.
      - medium
      - The ready flop and its gate stay where revision A placed them, and
        three repeaters carry the gate's output to the pin (review row U6).
-     - ``resolve_ready`` path in ``timing-b`` and sign-off on eco-b-10-a
+     - ``resolve_ready`` path in ``timing-b`` and sign-off on eco-b-10-a,
+       and again on eco-b-10-b (+78.2 ps at 482 ps)
    * - T7
      - The requirements ask for a queue eight deep, and the rule lets nine
        resolves be held.
