@@ -19,7 +19,7 @@ OPENROAD := openroad -no_init -exit
 LOG := $(BUILD)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: image-final all synth scan floorplan pdn place cts grt route eco final gds views image check-clock check-vt check-disturbed check-scan check-reset check-views checks signoff flow-ci check-floorplan early ci clean FORCE
+.PHONY: paths check-spares check-spares-final image-final all synth scan floorplan pdn place cts grt route eco final gds views image check-clock check-vt check-disturbed check-scan check-reset check-views checks signoff flow-ci check-floorplan early ci clean FORCE
 all: place image
 
 synth: $(BUILD)/synth.v
@@ -51,6 +51,24 @@ check-floorplan: $(BUILD)/3_place.odb
 		> $(LOG)/fault_check.log 2>&1
 	for item in utilization pins keepout macro_row scan_chains; do grep -q "$$item *FAIL" $(LOG)/fault_check.log || exit 1; done
 	@echo "check-floorplan: the faulted copy fails utilization, pins, keepout, macro_row and scan_chains"
+
+# Spare cells on the placed database, and the stage's load check, each on a
+# faulted copy that must fail
+check-spares: $(BUILD)/3_place.odb
+	DB=$< $(OPENROAD) scripts/check_spares.tcl > $(LOG)/check_spares.log 2>&1 || { cat $(LOG)/check_spares.log; exit 1; }
+	@grep "^check_spares:" $(LOG)/check_spares.log
+	DB=$< FAULT_DB=$(BUILD)/spares_fault.odb $(OPENROAD) tests/cases/spares_fault.tcl > $(LOG)/spares_fault_copy.log 2>&1
+	! DB=$(BUILD)/spares_fault.odb PLACED_DB=$< $(OPENROAD) scripts/check_spares.tcl > $(LOG)/spares_fault.log 2>&1
+	for item in groups tied unused reach frozen; do grep -q "$$item *FAIL" $(LOG)/spares_fault.log || exit 1; done
+	! DB=$< $(OPENROAD) tests/cases/loads_fault.tcl > $(LOG)/loads_fault.log 2>&1
+	grep -q "check: 1 cells drive no load: loads_fault_buffer" $(LOG)/loads_fault.log
+	@echo "check-spares: the faulted copy fails groups, tied, unused, reach and frozen, and an unloaded buffer fails the load check"
+
+# Spare cells on the final database, unchanged since placement
+check-spares-final: $(BUILD)/final.odb
+	DB=$< PLACED_DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_spares.tcl > $(LOG)/check_spares_final.log 2>&1 \
+		|| { cat $(LOG)/check_spares_final.log; exit 1; }
+	@grep "^check_spares:" $(LOG)/check_spares_final.log
 
 # Constraints and taps at sign-off, on the placed database
 early: $(BUILD)/3_place.odb
@@ -117,6 +135,20 @@ check-views: views
 	tail -n 1 $(LOG)/views_fault.log | grep -q "^read_views: FAIL corners, lef, sdc$$"
 	@echo "check-views: the faulted copy fails corners, lef and sdc"
 
+# Worst setup path at the slow corner and worst hold path at the fast one, in
+# each mode, on the extracted final database
+# Arguments: build folder, log folder, constraint setup file, report stage name
+define report_paths
+	for mode in func shift; do \
+		TIMING_MODE=$$mode FLOW_SETUP=$(3) FLOW_BUILD=$(1) PATH_STAGE=$(4) STAGE_INPUT=$(1)/final.odb \
+			$(OPENROAD) flow/scripts/paths.tcl > $(2)/paths_$$mode.log 2>&1 || { tail -20 $(2)/paths_$$mode.log; exit 1; }; \
+		grep "^paths:" $(2)/paths_$$mode.log; \
+	done
+endef
+
+paths: $(BUILD)/final.odb
+	$(call report_paths,$(BUILD),$(LOG),$(SETUP),final)
+
 # Scan shift through every chain and the four-state reset simulation, on the
 # final netlist. The chains are those that placement stitched.
 CHAIN_LIST := $(BUILD)/reports/3_place_scan_chains.txt
@@ -140,7 +172,7 @@ check-reset: $(BUILD)/final.odb
 	tail -n 1 $(LOG)/reset_fault_check.log | grep -q "^reset_xprop: FAIL unknown after the reset: .*resolve_ready"
 	@echo "check-reset: the copy without a core reset leaves resolve_ready unknown"
 
-checks: check-floorplan check-clock check-vt check-disturbed check-scan check-reset check-views
+checks: check-floorplan check-spares check-spares-final check-clock check-vt check-disturbed check-scan check-reset check-views
 
 # Full sign-off
 # From a clean checkout this rebuilds every stage of revision A to the GDS,
@@ -151,10 +183,10 @@ signoff: $(BUILD)/synth.v $(BUILD)/final.gds views checks
 	$(MAKE) signoff-b
 
 # Continuous integration
-ci: flow-ci check-floorplan early
+ci: flow-ci check-floorplan check-spares early
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
-	@echo "ci: passed the flow through placement, the floorplan check, early sign-off and the function checks with coverage"
-	@echo "ci: 4 passed, 0 failed"
+	@echo "ci: passed the flow through placement, the floorplan and spare checks, early sign-off and the function checks with coverage"
+	@echo "ci: 5 passed, 0 failed"
 
 # Input hashes
 # Each stage depends on a hash of the content of its inputs and settings. The
@@ -180,7 +212,7 @@ $(BUILD)/pdn.hash: $(BUILD)/2_2_floorplan.odb FORCE
 	$(call hash_inputs,pdn,$< flow/scripts/pdn.tcl flow/$(DESIGN)/pdn.tcl $(LIBRARY) $(SETUP),)
 
 $(BUILD)/place.hash: $(BUILD)/2_floorplan.odb FORCE
-	$(call hash_inputs,place,$< $(BUILD)/1_synth_sources.txt flow/scripts/place.tcl flow/lib/scan.tcl $(LIBRARY) $(REPORTS) $(SETUP) constraints/func.sdc,)
+	$(call hash_inputs,place,$< $(BUILD)/1_synth_sources.txt flow/scripts/place.tcl flow/lib/scan.tcl flow/lib/spares.tcl $(LIBRARY) $(REPORTS) $(SETUP) constraints/func.sdc,)
 
 $(BUILD)/cts.hash: $(BUILD)/3_place.odb FORCE
 	$(call hash_inputs,cts,$< flow/scripts/cts.tcl flow/lib/clock.tcl flow/$(DESIGN)/clock.tcl $(LIBRARY) $(REPORTS) $(SETUP) constraints/func.sdc,)

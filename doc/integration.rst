@@ -212,6 +212,27 @@ to typical to fast, and KLayout reads the GDS with one top cell of the
 abstract's size. The timing models' values are not compared with a flat
 timing of the block at the chip level; that was not run.
 
+Spare cells
+-----------
+
+Each revision's views hold ``spares.csv``, the block's spare cells with
+their instance name, master, the lower-left corner of each in um and its
+orientation. The specification gives the mix, the pitch and the naming.
+Revision B keeps A's spares in place, so both lists are the same.
+
+To make a metal-only fix, pick the spares of the type you need nearest the
+logic to change, from the list. In the netlist, disconnect each input you
+use from its group's tie net (``spare_NN_low``) and connect it to the
+signal, and connect the output to the net it must drive. Leave every
+unused input on the tie net. An unused spare then stays tied, and the tie
+cell keeps driving the inputs left on it. Route only the changed nets, on
+M1 to M7 as the block's signals, and keep the base layers of the cells
+unchanged: no cell may be added, removed, moved or swapped. The spare flop's
+clock pin is tied low; for a register stage, connect its CLK to a leaf of
+the ``core_clk`` tree near it, whose skew the fix must then meet. Every
+spare but the flop is dont_touch in the database, so clear that mark on
+the cells you use before a tool edits them.
+
 Estimates
 ---------
 

@@ -415,6 +415,68 @@ Pins by edge, revision A:
 
 In revision B the resolve ports move to the east half of the south edge.
 
+Spare cells
+-----------
+
+Once the base layers are made, a late fix can change only metal and vias,
+so the block carries groups of unused cells for it. Each group is one row
+of ten spares and a tie cell, named ``spare_NN_TYPE`` with the tie cell
+``spare_NN_tie`` and its net ``spare_NN_low``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Type
+     - Cell
+     - Use in a fix
+   * - ``inv``
+     - INVx2, RVT
+     - inversion, and the select of the mux
+   * - ``buf``
+     - BUFx4, RVT
+     - rebuffering a long or heavily loaded net
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1, RVT
+     - gating and qualifying a control
+   * - ``xor2``, ``xnor2``
+     - XOR2x1, XNOR2x1, RVT
+     - index hash and history fold terms
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1, RVT
+     - enable and priority terms in one stage
+   * - ``mux``
+     - AO22x1, RVT
+     - 2:1 mux with ``inv`` on the select, because the kit has no mux cell
+   * - ``flop``
+     - DFFHQNx1, RVT
+     - one added register stage
+
+RVT is the logic's default, and a fix in metal cannot change a cell's
+threshold voltage. Every input of a group is tied low by its tie cell, and
+no output drives anything. The spare flop's clock is tied low, so it has no
+clock tree and stays outside the scan chains.
+
+The groups sit on a staggered grid, which brings every point of the
+standard-cell area within half the pitch of a group's centre in Manhattan
+distance. A group's outer cells stand up to 3 um from its centre. The pitch
+is 44 um over the block, which puts each type within 25 um of every point,
+and 32 um in a box from x 0 to 110 um and y 18 to 124.74 um, which puts
+each type within 20 um there. That box holds 90 % of the named cells of the
+index unit and the restore path, the resolve queue and training control,
+the slot adders and the select stage on the placement of release 1.0, where
+late fixes are likeliest. Where the macros, the keep-out and the die edge
+leave a point beyond reach, placement adds a group at that point. No group
+lies in the keep-out, on a macro or its halo, or in revision B's repeater
+lane.
+
+The groups are placed and fixed at the start of placement, before timing
+driven global placement and repair, and every spare but the flop, and every
+tie net, is marked dont_touch, so no later stage moves, resizes, uses or
+removes them. The flop is fixed without dont_touch, because the clock tree
+builder stops on a dont_touch flop. Revision B's ECO leaves them as they
+are.
+
 Power
 -----
 

@@ -9,7 +9,7 @@ A_SYNTH ?= $(BUILD)/synth.v
 B_SPEF := SPEF_SLOW=$(BUILD_B)/final.spef SPEF_FAST=$(BUILD_B)/final.spef SPEF_TYPICAL=$(BUILD_B)/final.spef
 
 .PHONY: eco-b gds-b views-b timing-b checks-b signoff-b check-disturbed-b check-clock-b check-scan-b check-reset-b \
-	check-views-b check-vt-b image-b
+	check-views-b check-vt-b check-spares-b paths-b image-b
 eco-b: $(BUILD_B)/final.odb $(BUILD_B)/synth.v
 gds-b: $(BUILD_B)/final.gds
 
@@ -69,6 +69,9 @@ timing-b: $(BUILD_B)/final.odb
 		grep "^timing:" $(LOG_B)/timing_$$mode.log; \
 	done
 
+paths-b: $(BUILD_B)/final.odb
+	$(call report_paths,$(BUILD_B),$(LOG_B),$(SETUP_B),final_b)
+
 # Own checks against revision A
 # The disturbed count covers the share of changed instances, added flops,
 # clock cells, macros and flop moves. The clock, scan, reset and threshold
@@ -106,7 +109,13 @@ check-vt-b: $(BUILD_B)/final.odb
 	DB=$< $(OPENROAD) scripts/vt_share.tcl > $(LOG_B)/vt_share.log 2>&1 || { grep "^vt_share" $(LOG_B)/vt_share.log; exit 1; }
 	grep "^vt_share: PASS" $(LOG_B)/vt_share.log
 
-checks-b: check-disturbed-b check-clock-b check-scan-b check-reset-b check-views-b check-vt-b
+# The spares of A's placement must stand unchanged in B
+check-spares-b: $(BUILD_B)/final.odb
+	DB=$< PLACED_DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_spares.tcl > $(LOG_B)/check_spares.log 2>&1 \
+		|| { cat $(LOG_B)/check_spares.log; exit 1; }
+	@grep "^check_spares:" $(LOG_B)/check_spares.log
+
+checks-b: check-spares-b check-disturbed-b check-clock-b check-scan-b check-reset-b check-views-b check-vt-b
 
 # Full sign-off of revision B
 signoff-b: $(BUILD_B)/synth.v $(BUILD_B)/final.gds views-b checks-b

@@ -315,7 +315,9 @@ set stitched 0
 set heads {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match DFFASRHQN* $master]} {
+    if {[string match ${spare_prefix}_* [$inst getName]]} {
+        continue
+    } elseif {[string match DFFASRHQN* $master]} {
         incr asynchronous
     } elseif {[string match SDF* $master]} {
         incr scan

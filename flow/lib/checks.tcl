@@ -17,10 +17,26 @@ proc listed_names {log} {
 # reaches as unconstrained, so each one listed must have a timed path.
 proc check_constraints {} {
     utl::redirectStringBegin
-    check_setup -verbose -no_clock -multiple_clock -no_output_delay -loops -generated_clocks
+    check_setup -verbose -multiple_clock -no_output_delay -loops -generated_clocks
     set log [string trim [utl::redirectStringEnd]]
     if {$log ne ""} {
         error "check: check_setup is not clean:\n$log"
+    }
+
+    # Allow no unclocked register but the spare flops, whose clocks are tied
+    utl::redirectStringBegin
+    check_setup -verbose -no_clock
+    set unclocked {}
+    set spares 0
+    foreach pin [listed_names [utl::redirectStringEnd]] {
+        if {[string match $::spare_prefix\_*_flop/CLK $pin]} {
+            incr spares
+        } else {
+            lappend unclocked $pin
+        }
+    }
+    if {[llength $unclocked]} {
+        error "check: [llength $unclocked] unclocked register pins, first [lrange $unclocked 0 9]"
     }
 
     utl::redirectStringBegin
@@ -62,7 +78,7 @@ proc check_constraints {} {
     if {[llength $unconstrained]} {
         error "check: [llength $unconstrained] unconstrained endpoints, first [lrange $unconstrained 0 9]"
     }
-    puts "check: check_setup clean, [llength $listed] endpoints timed by set_max_delay alone from [join $::asynchronous_inputs {, }]"
+    puts "check: check_setup clean, [llength $listed] endpoints timed by set_max_delay alone from [join $::asynchronous_inputs {, }], $spares spare flops unclocked"
 }
 
 # Fail on a macro that overlaps another, lies off the grid or leaves the core
@@ -149,4 +165,47 @@ proc check_supply {nets {stage placed}} {
         }
     }
     puts "check: every supply pin connected, grid of [join $nets { and }] connected"
+}
+
+# Check that every cell drives a load
+# Spares and tie cells are the only cells whose outputs may all be unloaded.
+# Cells without a signal output (taps, fill) are left out.
+proc check_loads {} {
+    set unloaded {}
+    set spares 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set outputs 0
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            incr outputs
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            if {[llength [$net getBTerms]]} {
+                incr loaded
+            }
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal]} {
+                    incr loaded
+                    break
+                }
+            }
+        }
+        if {!$outputs || $loaded} {
+            continue
+        }
+        if {[string match $::spare_prefix\_* [$inst getName]]} {
+            incr spares
+        } elseif {![string match TIE* [[$inst getMaster] getName]]} {
+            lappend unloaded "[$inst getName] ([[$inst getMaster] getName])"
+        }
+    }
+    if {[llength $unloaded]} {
+        error "check: [llength $unloaded] cells drive no load: [join [lrange $unloaded 0 9] {, }]"
+    }
+    puts "check: every cell drives a load but $spares spares"
 }

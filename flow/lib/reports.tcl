@@ -224,6 +224,8 @@ proc write_layout_boxes {stage} {
         set name [$master getName]
         if {[$master isBlock]} {
             set kind macro
+        } elseif {[string match $::spare_prefix\_* [$inst getName]]} {
+            set kind spare
         } elseif {[regexp {^(SDF|DFF)} $name]} {
             set kind flop
         } elseif {[string match ICG* $name]} {
@@ -254,11 +256,14 @@ proc write_layout_boxes {stage} {
 
 # Routing congestion from a global route of the placed cells
 # Run it after the stage database is written, so that the guides stay out of it.
+# The route gives no net priority by slack: on the placement with spares the
+# timing-driven route stopped with GRT-0229 (an edge usage of 65535) over the
+# gshare macro, where the route without timing had no overflow.
 proc report_congestion {stage} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set_global_routing_layer_adjustment $::signal_layers $::routing_adjustment
     utl::redirectStringBegin
-    global_route -allow_congestion -verbose -congestion_report_file [report_file $stage overflow]
+    global_route -allow_congestion -verbose -critical_nets_percentage 0 -congestion_report_file [report_file $stage overflow]
     set log [utl::redirectStringEnd]
     set table {}
     set total {}

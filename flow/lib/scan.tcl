@@ -83,6 +83,21 @@ proc place_at_pin {inst bterm} {
     $inst setPlacementStatus PLACED
 }
 
+# Free every scan input ahead of global placement
+# The scan stage ties SI to the flop's own QN, but stitching joins it to a
+# neighbour's. A buffer that timing-driven placement puts in front of such an
+# SI would be left with no load once the chains are stitched.
+proc free_scan_inputs {} {
+    set freed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            [$inst findITerm SI] disconnect
+            incr freed
+        }
+    }
+    puts "scan: $freed scan inputs freed until the chains are stitched"
+}
+
 # Stitch the scan chains by location
 # Chains 0 to 6 take the core_clk flops in seven strips from west to east, and
 # chain 7 the ring_clk flops. SDFH has QN only, so each flop passes its
@@ -144,9 +159,7 @@ proc stitch_scan_chains {chain_file} {
 
         # Join each flop's scan input to the output before it
         foreach inst $order {
-            set scan_input [$inst findITerm SI]
-            $scan_input disconnect
-            $scan_input connect $net
+            [$inst findITerm SI] connect $net
             set net [[$inst findITerm QN] getNet]
         }
 
@@ -172,7 +185,8 @@ proc stitch_scan_chains {chain_file} {
     # Check that every scan flop is on a chain
     foreach inst [$block getInsts] {
         if {[string match SDF* [[$inst getMaster] getName]]} {
-            if {[[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {
+            set scan_net [[$inst findITerm SI] getNet]
+            if {$scan_net eq "NULL" || $scan_net eq [[$inst findITerm QN] getNet]} {
                 error "scan: [$inst getName] is on no chain"
             }
         }

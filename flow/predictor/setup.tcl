@@ -54,6 +54,39 @@ set routing_adjustment 0.25
 set place_density 0.62
 set place_pad 1
 
+# Spare cells
+# A group holds what a metal-only fix in this logic is likely to need. The
+# kit has no 2:1 mux cell, so AO22 with the inverter on the select stands
+# in for it. Every spare is RVT, the logic's default, at drive x1 (x2 for
+# the inverter, x4 for the buffer that a rebuffering fix needs).
+set spare_prefix spare
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_types {
+    inv INVx2_ASAP7_75t_R
+    buf BUFx4_ASAP7_75t_R
+    nand2 NAND2x1_ASAP7_75t_R
+    nor2 NOR2x1_ASAP7_75t_R
+    xor2 XOR2x1_ASAP7_75t_R
+    xnor2 XNOR2x1_ASAP7_75t_R
+    aoi21 AOI21x1_ASAP7_75t_R
+    oai21 OAI21x1_ASAP7_75t_R
+    mux AO22x1_ASAP7_75t_R
+    flop DFFHQNx1_ASAP7_75t_R
+}
+
+# Spare group pitch
+# A staggered grid of pitch P brings every point within P/2 of a group's
+# centre in Manhattan distance, and a group's outer cells stand up to 3 um
+# from its centre. Where macros and the keep-out leave a point beyond reach,
+# placement adds a group. The hot box holds 90 % of the named cells of the
+# index unit, resolve queue, training control, slot adders and select stage
+# on the release 1.0 placement, where late fixes are likeliest.
+set spare_pitch 44.0
+set spare_hot_pitch 32.0
+set spare_hot_boxes {{0.0 18.0 110.0 124.74}}
+set spare_reach_um 25.0
+set spare_hot_reach_um 20.0
+
 # Repair margins
 # On route-10-a the worst setup slack fell by 27 ps from the repaired global
 # route to extraction, and three pins ended at 321 ps of slew against 320 ps.

@@ -12,6 +12,7 @@ styles = {
     "flop": (0x4060c0, 0),
     "gate": (0x20a040, 0),
     "macro": (0x404858, 0),
+    "spare": (0xc020c0, 0),
     "hard": (0xd03030, 9),
     "soft": (0xe08020, 9),
     "pin": (0x000000, 0),
@@ -26,13 +27,15 @@ with open(boxes_file) as handle:
         x0, y0, x1, y1 = (float(value) for value in corners)
         if kind == "pin":
             x0, y0, x1, y1 = x0 - 0.4, y0 - 0.4, x1 + 0.4, y1 + 0.4
+        elif kind == "spare":
+            x0, y0, x1, y1 = x0 - 0.8, y0 - 0.8, x1 + 0.8, y1 + 0.8
         top.shapes(layers[kind]).insert(pya.DBox(x0, y0, x1, y1))
 
 # Draw the die first and the pins last
 view = pya.LayoutView()
 view.show_layout(layout, False)
 view.clear_layers()
-for kind in ["die", "logic", "buffer", "flop", "gate", "macro", "hard", "soft", "pin"]:
+for kind in ["die", "logic", "buffer", "flop", "gate", "macro", "spare", "hard", "soft", "pin"]:
     color, pattern = styles[kind]
     node = pya.LayerPropertiesNode()
     node.source = "%d/0@1" % (list(styles).index(kind) + 1)

@@ -5,6 +5,7 @@ source flow/lib/corners.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 source $::env(FLOW_SETUP)
 set_thread_count $::env(NUM_THREADS)
 
@@ -22,7 +23,11 @@ check_constraints
 remove_buffers
 buffer_ports -inputs -outputs
 
+# Place and fix the spare groups
+place_spare_groups
+
 # Place globally for timing
+free_scan_inputs
 global_placement -timing_driven -density $place_density \
     -pad_left $place_pad -pad_right $place_pad
 
@@ -47,6 +52,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+check_loads
 estimate_parasitics -placement
 
 # Report and check

@@ -2,6 +2,7 @@
 
 source flow/lib/platform.tcl
 source flow/lib/corners.tcl
+source flow/lib/spares.tcl
 source $::env(FLOW_SETUP)
 set_thread_count $::env(NUM_THREADS)
 
@@ -61,4 +62,16 @@ puts "views: $folder/${design_name}_$corner.lib"
 if {$corner eq [lindex $::env(VIEW_CORNERS) 0]} {
     write_abstract_lef -bloat_occupied_layers $folder/$design_name.lef
     puts "views: $folder/$design_name.lef"
+
+    # Write the spare cell list
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set handle [open $folder/spares.csv w]
+    puts $handle "instance,master,x_um,y_um,orientation"
+    foreach inst [spare_instances] {
+        lassign [$inst getLocation] x y
+        puts $handle [format "%s,%s,%.3f,%.3f,%s" [$inst getName] [[$inst getMaster] getName] \
+            [expr {$x / $dbu}] [expr {$y / $dbu}] [$inst getOrient]]
+    }
+    close $handle
+    puts "views: $folder/spares.csv, [llength [spare_instances]] spare cells"
 }
