@@ -19,7 +19,7 @@ OPENROAD := openroad -no_init -exit
 LOG := $(BUILD)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: paths check-spares check-spares-final image-final all synth scan floorplan pdn place cts grt route eco final gds views image check-clock check-vt check-disturbed check-scan check-reset check-views checks signoff flow-ci check-floorplan early ci clean FORCE
+.PHONY: check-sdc check-sdc-signoff paths check-spares check-spares-final image-final all synth scan floorplan pdn place cts grt route eco final gds views image check-clock check-vt check-disturbed check-scan check-reset check-views checks signoff flow-ci check-floorplan early ci clean FORCE
 all: place image
 
 synth: $(BUILD)/synth.v
@@ -107,23 +107,63 @@ check-disturbed: $(BUILD)/final.odb
 	@echo "check-disturbed: the faulted copy fails share, flops_added, clock_cells, macros and flop_moves"
 
 # Hand-off views
-# Each corner's timing model is written in a session of its own.
+# Each corner's timing model is written in a session of its own, and each
+# mode's constraints are written from the timer as plain SDC.
 VIEW_CORNERS := slow fast typical
 # Arguments: build folder, log folder, constraint files of the functional and
-# the shift mode, which the folder holds as func.sdc and shift.sdc
+# the shift mode
 define write_views
 	for corner in $(VIEW_CORNERS); do \
 		VIEW_CORNER=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_FOLDER=$(1)/views STAGE_INPUT=$< \
 			$(OPENROAD) flow/scripts/views.tcl > $(2)/7_views_$$corner.log 2>&1 || { tail -20 $(2)/7_views_$$corner.log; exit 1; }; \
 		grep "^views:" $(2)/7_views_$$corner.log; \
+	done; \
+	for pair in func:$(word 1,$(3)) shift:$(word 2,$(3)); do \
+		mode=$${pair%%:*}; \
+		VIEW_MODE=$$mode MODE_SDC=$${pair#*:} VIEW_FOLDER=$(1)/views STAGE_INPUT=$< \
+			$(OPENROAD) flow/scripts/handoff_sdc.tcl > $(2)/7_sdc_$$mode.log 2>&1 || { tail -20 $(2)/7_sdc_$$mode.log; exit 1; }; \
+		grep "^handoff_sdc:" $(2)/7_sdc_$$mode.log; \
 	done
 	cp $(1)/final.v $(1)/final.spef $(1)/final.gds $(1)/views/
-	cp $(word 1,$(3)) $(1)/views/func.sdc
-	cp $(word 2,$(3)) $(1)/views/shift.sdc
 endef
 
-views: $(BUILD)/final.odb
+views: $(BUILD)/final.odb $(BUILD)/final.gds
 	$(call write_views,$(BUILD),$(LOG),constraints/func.sdc constraints/shift.sdc)
+
+# Hand-off constraints
+# Each mode's hand-off SDC must hold SDC commands only and give the worst
+# setup and hold slack of the project's constraints within 1 ps at SS and FF.
+SDC_CORNERS := slow:SS fast:FF
+# Arguments: build folder, log folder, log name, variables for the read-back ($$tag is the sign-off's corner)
+define read_back_sdc
+	for pair in $(SDC_CORNERS); do corner=$${pair%%:*}; tag=$${pair#*:}; for mode in func shift; do \
+		VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_FOLDER=$(1)/views $(4) $(OPENROAD) scripts/sdc_readback.tcl \
+			> $(2)/$(3)_$${mode}_$$corner.log 2>&1 || { grep "^sdc_readback:" $(2)/$(3)_$${mode}_$$corner.log; exit 1; }; \
+		tail -n 1 $(2)/$(3)_$${mode}_$$corner.log; \
+	done; done
+endef
+
+check-sdc: views
+	python3 scripts/check_sdc.py $(BUILD)/views/func.sdc $(BUILD)/views/shift.sdc
+	! python3 scripts/check_sdc.py constraints/func.sdc > $(LOG)/check_sdc_project.log
+	grep -q "source is no SDC command" $(LOG)/check_sdc_project.log
+	$(call read_back_sdc,$(BUILD),$(LOG),sdc_readback,)
+	python3 tests/cases/sdc_fault.py $(BUILD)/views $(BUILD)/sdc_fault > $(LOG)/sdc_fault_copy.log
+	! python3 scripts/check_sdc.py $(BUILD)/sdc_fault/shift.sdc > $(LOG)/sdc_fault_check.log
+	grep -q "source is no SDC command" $(LOG)/sdc_fault_check.log
+	! VIEW_CORNER=slow VIEW_MODE=func VIEW_FOLDER=$(BUILD)/sdc_fault $(OPENROAD) scripts/sdc_readback.tcl > $(LOG)/sdc_fault_readback.log 2>&1
+	tail -n 1 $(LOG)/sdc_fault_readback.log | grep -q "^sdc_readback: FAIL constraints, macros, ports (func at slow)$$"
+	@echo "check-sdc: constraints/func.sdc and the faulted shift.sdc are not SDC, and the faulted func.sdc fails constraints, macros and ports"
+
+# Against the sign-off's worst slacks, after a sign-off run of the same database
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+check-sdc-signoff: views
+	$(call read_back_sdc,$(BUILD),$(LOG),sdc_signoff,SPEF=$(SIGNOFF_OUT)/parasitics/$$tag.spef SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json SIGNOFF_DB=$(BUILD)/final.odb)
+	python3 tests/cases/sdc_fault.py $(BUILD)/views $(BUILD)/sdc_fault $(SIGNOFF_OUT)/report.json > $(LOG)/sdc_fault_copy.log
+	! SIGNOFF_REPORT=$(BUILD)/sdc_fault/report.json SIGNOFF_DB=$(BUILD)/final.odb VIEW_CORNER=slow VIEW_MODE=func \
+		VIEW_FOLDER=$(BUILD)/views $(OPENROAD) scripts/sdc_readback.tcl > $(LOG)/sdc_fault_signoff.log 2>&1
+	tail -n 1 $(LOG)/sdc_fault_signoff.log | grep -q "^sdc_readback: FAIL signoff (func at slow)$$"
+	@echo "check-sdc-signoff: each mode's hand-off SDC gives the sign-off's worst slacks within 1 ps, and a report moved by 2 ps fails"
 
 # Read the hand-off views back into OpenROAD and KLayout, and a faulted copy
 # that must fail
@@ -172,7 +212,7 @@ check-reset: $(BUILD)/final.odb
 	tail -n 1 $(LOG)/reset_fault_check.log | grep -q "^reset_xprop: FAIL unknown after the reset: .*resolve_ready"
 	@echo "check-reset: the copy without a core reset leaves resolve_ready unknown"
 
-checks: check-floorplan check-spares check-spares-final check-clock check-vt check-disturbed check-scan check-reset check-views
+checks: check-floorplan check-spares check-spares-final check-clock check-vt check-disturbed check-scan check-reset check-views check-sdc
 
 # Full sign-off
 # From a clean checkout this rebuilds every stage of revision A to the GDS,
@@ -180,6 +220,7 @@ checks: check-floorplan check-spares check-spares-final check-clock check-vt che
 # Revision B follows from A's final database in the same way.
 signoff: $(BUILD)/synth.v $(BUILD)/final.gds views checks
 	signoff run signoff/$(DESIGN).toml --record
+	$(MAKE) check-sdc-signoff
 	$(MAKE) signoff-b
 
 # Continuous integration

@@ -398,7 +398,9 @@ at +189.8 ps in A).
 Found after the review
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Two faults came to light in later runs, not in the review.
+Two faults came to light in later runs, not in the review, and five more
+in a reading of release 1.0's hand-off as the chip team reads it (U10 to
+U14).
 
 .. list-table::
    :header-rows: 1
@@ -437,4 +439,63 @@ Two faults came to light in later runs, not in the review.
        the models by their largest clock-to-output delay, and its faulted
        copy, whose fast model holds the slow delays, must fail it.
      - ``check-views`` and ``check-views-b`` in ``make signoff``
-
+   * - U10
+     - The hand-off constraints did not read outside this machine.
+       ``views/func.sdc`` and ``shift.sdc`` were copies of the project's
+       files, which source the sign-off command's script by an absolute
+       path and call ``at_mean_arrival``. A chip team's timer fails on the
+       ``source``, and every port budget with it.
+     - high
+     - Each mode's hand-off SDC is written by the timer once the project's
+       constraints are read on the final database with its extraction, as
+       plain SDC in ps and fF. Every port budget names the register clock
+       pin nearest the mean arrival as its ``-reference_pin``. A check
+       fails on any line that is not an SDC command (it fails
+       ``constraints/func.sdc`` with 77 faults), and each written SDC is
+       read back on the final netlist and SPEF at SS and FF: the worst
+       setup and hold slack of each mode must equal the sign-off's within
+       1 ps.
+     - ``check-sdc``, ``check-sdc-signoff`` and their B twins, with a
+       faulted SDC that must fail; run signoff-11-a
+   * - U11
+     - The timing models were never compared with the block. The read-back
+       checked ports and corner order only, so a setup arc without the
+       clock tree or a clock-to-output from the wrong edge passed it. Their
+       ``area`` was the cell area, 10,883 um2, where the block takes
+       23,340 um2.
+     - medium
+     - For each revision and corner the model is timed in a wrapper and
+       the flat block with its SPEF under the same boundary constraints,
+       and each port's worst setup and hold slack are compared. The
+       tolerance, its basis and every port beyond it with its cause are in
+       the integration notes. The model's area is set to the outline.
+     - ``check-model`` and ``check-model-b``, with a faulted model that must
+       fail; run signoff-11-a
+   * - U12
+     - 36 BUFx2 that timing-driven global placement put in front of scan
+       inputs drove nothing once the stitch joined each SI to a neighbour's
+       QN. The read-back of A's SPEF counted 102 drivers without a load: 33
+       unread inputs, 33 clock tree dummy loads and the 36 buffers.
+     - low
+     - Placement frees every SI before global placement, so no buffer is
+       put in front of one, and the stage stops on any cell but a spare or
+       a tie cell whose outputs drive no load.
+     - The placement stage's own check, and ``check-spares``, whose
+       unloaded buffer must fail it; run route-11-a
+   * - U13
+     - No path was shown. The records gave the worst slacks only.
+     - low
+     - The worst setup path at SS and the worst hold path at FF of each
+       mode are reported from each revision's final database, and the
+       record gives them with what limits each, and what the clock skew and
+       SLVT would give on release 1.0's worst path.
+     - ``make paths`` and ``make paths-b``; runs/paths-1.1.rst
+   * - U14
+     - The sign-off adds ``power.macro_mw`` to what each macro's Liberty
+       states, and the kit's view cannot be replaced by the specification's
+       figure, so the drop is judged at more power than the specification
+       gives.
+     - low
+     - None: the limits stay as they are. The drop passes at the higher
+       power, and the integration notes give both figures.
+     - ``ir`` in the sign-off; run signoff-11-a

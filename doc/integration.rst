@@ -88,10 +88,15 @@ Port budgets
 ------------
 
 Budgets are at SS with 5 % OCV and 32 ps of setup uncertainty. Each counts
-from the mean clock arrival at the block's registers (``at_mean_arrival``
-in the constraints), not from the clock pin, so the chip's clock tree must
-balance ``core_clk`` at the block's pin against the block's insertion
-delay, about 320 ps at SS.
+from the mean clock arrival at the block's registers, not from the clock
+pin, so the chip's clock tree must balance ``core_clk`` at the block's pin
+against the block's insertion delay, about 330 ps at SS. In the hand-off
+SDC each budget names, as its ``-reference_pin``, the clock pin of the
+register whose arrival lies nearest that mean at both SS and FF (A:
+``u_datapath.g_slot[3].u_slot_adder.sum_pair[16]$_DFF_P_/CLK`` for
+``core_clk`` and ``ring_out_data[42]$_SDFFE_PN0P_/CLK`` for
+``ring_clk``), so your timer counts the budget from that pin's arrival at
+each corner.
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,7 @@ A_SYNTH ?= $(BUILD)/synth.v
 B_SPEF := SPEF_SLOW=$(BUILD_B)/final.spef SPEF_FAST=$(BUILD_B)/final.spef SPEF_TYPICAL=$(BUILD_B)/final.spef
 
 .PHONY: eco-b gds-b views-b timing-b checks-b signoff-b check-disturbed-b check-clock-b check-scan-b check-reset-b \
-	check-views-b check-vt-b check-spares-b paths-b image-b
+	check-views-b check-vt-b check-spares-b paths-b check-sdc-b check-sdc-signoff-b image-b
 eco-b: $(BUILD_B)/final.odb $(BUILD_B)/synth.v
 gds-b: $(BUILD_B)/final.gds
 
@@ -59,7 +59,16 @@ $(BUILD_B)/final.png: $(BUILD_B)/final.odb
 	klayout -zz -rd boxes_file=$(BUILD_B)/reports/final_boxes.txt -rd out_file=$@ -r flow/scripts/image.py
 
 views-b: $(BUILD_B)/final.odb $(BUILD_B)/final.gds
-	export FLOW_SETUP=$(SETUP_B); $(call write_views,$(BUILD_B),$(LOG_B),constraints/func_b.sdc constraints/shift.sdc)
+	export FLOW_SETUP=$(SETUP_B); $(call write_views,$(BUILD_B),$(LOG_B),constraints/func_b.sdc constraints/shift_b.sdc)
+
+# Hand-off constraints of B, read back as A's are; A's faulted copies
+# exercise the same scripts
+check-sdc-b: views-b
+	python3 scripts/check_sdc.py $(BUILD_B)/views/func.sdc $(BUILD_B)/views/shift.sdc
+	export FLOW_SETUP=$(SETUP_B); $(call read_back_sdc,$(BUILD_B),$(LOG_B),sdc_readback,)
+
+check-sdc-signoff-b: views-b
+	export FLOW_SETUP=$(SETUP_B); $(call read_back_sdc,$(BUILD_B),$(LOG_B),sdc_signoff,SPEF=build/signoff/$(DESIGN)_b/parasitics/$$tag.spef SIGNOFF_REPORT=build/signoff/$(DESIGN)_b/report.json SIGNOFF_DB=$(BUILD_B)/final.odb)
 
 # Timing of both modes on the extracted parasitics
 timing-b: $(BUILD_B)/final.odb
@@ -115,8 +124,9 @@ check-spares-b: $(BUILD_B)/final.odb
 		|| { cat $(LOG_B)/check_spares.log; exit 1; }
 	@grep "^check_spares:" $(LOG_B)/check_spares.log
 
-checks-b: check-spares-b check-disturbed-b check-clock-b check-scan-b check-reset-b check-views-b check-vt-b
+checks-b: check-spares-b check-sdc-b check-disturbed-b check-clock-b check-scan-b check-reset-b check-views-b check-vt-b
 
 # Full sign-off of revision B
 signoff-b: $(BUILD_B)/synth.v $(BUILD_B)/final.gds views-b checks-b
 	signoff run signoff/$(DESIGN)_b.toml --record
+	$(MAKE) check-sdc-signoff-b

@@ -4,20 +4,20 @@ predictor,bench_resolve_ready_low_cycles,0
 predictor,bench_resolve_ready_low_cycles_paired,0
 predictor,bench_response_latency_cycles,5
 predictor,bench_responses_per_request,1
-predictor,cell_area_um2,7397.91
+predictor,cell_area_um2,7492.72
 predictor,core_area_um2,22671.2
 predictor,die_area_um2,23340.1
 predictor,die_aspect,1.5
-predictor,excepted_endpoints,19697
+predictor,excepted_endpoints,19621
 predictor,exceptions,18
-predictor,hold_slack_ns,0.005379
+predictor,hold_slack_ns,0.00651
 predictor,max_delays_ns,11.071
 predictor,period_ns,1.071
-predictor,power_mw,98.1921
-predictor,setup_slack_ns,0.014831
+predictor,power_mw,98.0862
+predictor,setup_slack_ns,0.013171
 predictor,synth_cells,43320
-predictor,timed_endpoints,48569
-predictor,wire_length_um,412624
+predictor,timed_endpoints,48455
+predictor,wire_length_um,410094
 predictor_b,bench_burst_responses_per_cycle,1
 predictor_b,bench_resolve_ready_low_cycles,0
 predictor_b,bench_resolve_ready_low_cycles_paired,0

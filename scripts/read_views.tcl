@@ -26,7 +26,7 @@ foreach corner {slow fast typical} {
     lappend libs $corner $folder/${design_name}_$corner.lib
 }
 set sdcs [list $folder/func.sdc $folder/shift.sdc]
-foreach file [concat $lef $netlist $spef $gds [dict values $libs] $sdcs] {
+foreach file [concat $lef $netlist $spef $gds [dict values $libs] $sdcs $folder/spares.csv] {
     if {![file exists $file] || [file size $file] == 0} {
         fail files "missing or empty: $file"
     }
@@ -64,6 +64,27 @@ proc net_loads {name} {
     return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]] + \
                   [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]}]
 }
+# Sort a driver without a load by what it is
+proc driver_kind {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        return "input ports"
+    }
+    set inst [get_cells -of_objects $pin]
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    if {[string match TIE* $master]} {
+        return "tie cells"
+    } elseif {[string match ${::spare_prefix}_* [get_name $inst]]} {
+        return "spare outputs"
+    } elseif {[regexp {^(DFF|SDF)} $master]} {
+        return "flop outputs"
+    } elseif {[string match clkload* [get_name $inst]]} {
+        return "clock tree dummy loads"
+    }
+    return "$master outputs"
+}
+set unloaded_kinds {}
+
 sta::redirect_string_begin
 read_spef $spef
 report_parasitic_annotation -report_unannotated
@@ -85,6 +106,7 @@ foreach line [split $annotation \n] {
             lappend loaded $name
         } else {
             incr unloaded
+            dict incr unloaded_kinds [driver_kind $name]
         }
     }
 }
@@ -93,12 +115,12 @@ if {![string match "*unannotated drivers*" $annotation]} {
 } elseif {[llength $loaded]} {
     fail spef "[llength $loaded] loaded drivers without parasitics: [lrange $loaded 0 9]"
 } else {
-    pass spef "$spef annotates every loaded driver ($unloaded drivers have no load)"
+    set kinds [join [lmap {kind count} $unloaded_kinds {format "%d %s" $count $kind}] {, }]
+    pass spef "$spef annotates every loaded driver ($unloaded drivers have no load: $kinds)"
 }
 
 # Read each mode's constraints on the netlist
 foreach sdc $sdcs {
-    set ::clock_tree_built 1
     if {[catch {read_constraints $sdc} message]} {
         fail sdc "$sdc: $message"
     } else {

@@ -25,10 +25,13 @@ write_layout_boxes final
 
 # Report timing on extracted parasitics
 # The timer takes extracted parasitics only from a SPEF, so the extraction
-# is written and read back.
+# is written and read back, for each corner, because read_spef without
+# -corner leaves the fast corner with other parasitics.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $output.spef
-read_spef $output.spef
+foreach corner $corners {
+    read_spef -corner $corner $output.spef
+}
 report_stage_timing final
 report_worst_paths final 20
 report_cell_usage final

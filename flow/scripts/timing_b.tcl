@@ -13,7 +13,9 @@ set ::clock_tree_built 1
 set mode $::env(TIMING_MODE)
 read_constraints [set ${mode}_sdc]
 set_wire_models
-read_spef [file rootname $::env(STAGE_INPUT)].spef
+foreach corner $corners {
+    read_spef -corner $corner [file rootname $::env(STAGE_INPUT)].spef
+}
 
 # Report the mode at the slow and fast corners
 report_stage_timing eco_b_$mode

@@ -7,6 +7,7 @@
 # copy instead gets an ECO that stays inside the limits: 1 % of the logic
 # cells moved, 20 cells resized, 20 buffers added and one flop moved 5 um on
 # its own leaf.
+source $::env(FLOW_SETUP)
 read_db $::env(DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -58,6 +59,9 @@ foreach inst [$block getInsts] {
         continue
     }
     incr count
+    if {[string match ${::spare_prefix}_* [$inst getName]]} {
+        continue
+    }
     if {[$master isBlock]} {
         lappend macros $inst
     } elseif {[regexp {^(DFF|SDF)} [$master getName]]} {

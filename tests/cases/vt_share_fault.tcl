@@ -17,7 +17,7 @@ set index 0
 set swapped 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(CORE_SPACER|CORE_WELLTAP|ENDCAP)} [$master getType]]} {
+    if {[$master isBlock] || [regexp {^(CORE_SPACER|CORE_WELLTAP|ENDCAP)} [$master getType]] || [$inst isDoNotTouch]} {
         continue
     }
     if {[incr index] % 3} {
