@@ -19,7 +19,7 @@ OPENROAD := openroad -no_init -exit
 LOG := $(BUILD)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: check-sdc check-sdc-signoff paths check-spares check-spares-final image-final all synth scan floorplan pdn place cts grt route eco final gds views image check-clock check-vt check-disturbed check-scan check-reset check-views checks signoff flow-ci check-floorplan early ci clean FORCE
+.PHONY: check-model check-sdc check-sdc-signoff paths check-spares check-spares-final image-final all synth scan floorplan pdn place cts grt route eco final gds views image check-clock check-vt check-disturbed check-scan check-reset check-views checks signoff flow-ci check-floorplan early ci clean FORCE
 all: place image
 
 synth: $(BUILD)/synth.v
@@ -118,6 +118,8 @@ define write_views
 			$(OPENROAD) flow/scripts/views.tcl > $(2)/7_views_$$corner.log 2>&1 || { tail -20 $(2)/7_views_$$corner.log; exit 1; }; \
 		grep "^views:" $(2)/7_views_$$corner.log; \
 	done; \
+	python3 flow/scripts/model_area.py $(1)/views/$(DESIGN).lef \
+		$(foreach corner,$(VIEW_CORNERS),$(1)/views/$(DESIGN)_$(corner).lib) || exit 1; \
 	for pair in func:$(word 1,$(3)) shift:$(word 2,$(3)); do \
 		mode=$${pair%%:*}; \
 		VIEW_MODE=$$mode MODE_SDC=$${pair#*:} VIEW_FOLDER=$(1)/views STAGE_INPUT=$< \
@@ -129,6 +131,18 @@ endef
 
 views: $(BUILD)/final.odb $(BUILD)/final.gds
 	$(call write_views,$(BUILD),$(LOG),constraints/func.sdc constraints/shift.sdc)
+
+# Time the timing models against the flat block, and a faulted model
+check-model: views
+	VIEW_FOLDER=$(BUILD)/views COMPARE_FOLDER=$(BUILD)/model_compare $(OPENROAD) scripts/model_compare.tcl \
+		> $(LOG)/model_compare.log 2>&1 || { grep "^model_compare: .*FAIL\|^model_compare: beyond" $(LOG)/model_compare.log; exit 1; }
+	@tail -n 1 $(LOG)/model_compare.log
+	python3 tests/cases/model_fault.py $(BUILD)/views $(BUILD)/model_fault > $(LOG)/model_fault_copy.log
+	! MODEL_CORNERS=slow VIEW_FOLDER=$(BUILD)/model_fault COMPARE_FOLDER=$(BUILD)/model_fault_compare \
+		$(OPENROAD) scripts/model_compare.tcl > $(LOG)/model_fault.log 2>&1
+	awk '$$2 == "slow" && $$3 == "setup" && $$6 == "FAIL" && (($$5 == "request_valid" && $$12 > 40) || \
+		($$5 == "response_valid" && $$12 < -400)) {found++} END {exit found != 2}' $(LOG)/model_fault.log
+	@echo "check-model: the faulted model fails request_valid's setup and response_valid's edge"
 
 # Hand-off constraints
 # Each mode's hand-off SDC must hold SDC commands only and give the worst
@@ -212,7 +226,7 @@ check-reset: $(BUILD)/final.odb
 	tail -n 1 $(LOG)/reset_fault_check.log | grep -q "^reset_xprop: FAIL unknown after the reset: .*resolve_ready"
 	@echo "check-reset: the copy without a core reset leaves resolve_ready unknown"
 
-checks: check-floorplan check-spares check-spares-final check-clock check-vt check-disturbed check-scan check-reset check-views check-sdc
+checks: check-floorplan check-spares check-spares-final check-clock check-vt check-disturbed check-scan check-reset check-views check-sdc check-model
 
 # Full sign-off
 # From a clean checkout this rebuilds every stage of revision A to the GDS,

@@ -195,18 +195,62 @@ Views
 ``make views`` writes revision A's views into ``build/predictor/views``,
 and ``make views-b`` writes revision B's into ``build/predictor_b/views``:
 the GDS, an abstract LEF, a Liberty timing model for each corner (slow,
-fast and typical), the netlist, the SPEF and the constraints of both modes
-as ``func.sdc`` and ``shift.sdc`` (B's functional file holds B's budgets).
-The kit has one set of extraction rules, so one SPEF serves every corner.
+fast and typical), the netlist, the SPEF, the constraints of both modes as
+``func.sdc`` and ``shift.sdc`` (B's functional file holds B's budgets), and
+the spare cell list ``spares.csv``. The kit has one set of extraction
+rules, so one SPEF serves every corner.
+
+The constraints are written by the timer once the project's constraints
+are read on the final database with its extraction. They hold SDC commands
+only, in ps and fF, with every port budget on the reference pin given
+under Port budgets. ``make check-sdc`` fails a file that holds anything
+else, and reads each file back on the final netlist and SPEF at SS and FF:
+the worst setup and hold slack of each mode equal those of the project's
+constraints within 1 ps, and ``make check-sdc-signoff`` compares them with
+the sign-off's own figures in the same way. The kit's clock-gate Liberty
+gives the CLK to GCLK fall arc a ``when`` condition which a gate held open
+(``scan_enable`` at 1 in shift mode) makes true, and OpenSTA then drops the
+rising edge through the gate. The sign-off and these checks read a copy
+without that condition; a timer that reads the kit's file unchanged leaves
+the gated registers untimed in shift mode.
 
 Each timing model is written in a session that loads its own corner only,
 because with several corners loaded the fast model takes the slow corner's
 clock-to-output delays. The models are written from a copy of the
-functional constraints without their ``set_driving_cell`` lines, so that
-no arc holds the block's assumed BUFx2 port driver and the chip level adds
-its own drivers. ``set_drive 0`` does not take a driving cell away: the
-models written that way before commit c9f161b held the driver in every arc
-(A's slow model: clock tree path 313.8 ps against 278.4 ps without it).
+functional constraints without their ``set_driving_cell`` and ``set_load``
+lines, so no arc holds the block's assumed BUFx2 driver or 4 fF port load,
+and you add your own drivers and loads at the chip level. Each input
+carries instead the slew that the BUFx2 driver gives it at that corner,
+kept in the views folder as ``slews_CORNER.sdc``. ``write_timing_model``
+leaves the derates out of the setup and hold arcs, so their values are
+replaced with the margins measured under the constraints' derates (5 % on
+cells and nets, 10 % on the SRAMs). The clock-to-output arcs are written
+without derates, and your own derates apply to them as to any cell. The
+cell's area in each model is the block's outline, 187.11 x 124.74 um
+(23,340.1 um2), where ``write_timing_model`` writes the sum of the cell
+areas.
+
+``make check-model`` times each model in a wrapper against the flat block
+(netlist and SPEF) under the functional constraints at every corner,
+relative to the clock ports, and fails if any port's setup or hold slack
+differs by more than 10 ps. The tolerance stands above the 7.2 ps that the
+table interpolation and rise and fall give without derates, and below the
+8 ps hold uncertainty. On revision A the clocked inputs agree within 3 ps
+and the outputs' setup within 7 ps. Two differences are listed and
+counted but do not fail, because one Liberty arc cannot carry them:
+
+* Output hold. The model keeps one clock-to-output delay per clock edge,
+  the latest, so hold at an output is timed on the latest path too. The
+  model's output hold is optimistic by up to 76.1 ps at SS, 31.0 ps at FF
+  and 47.2 ps at TT (all on ``resolve_ready``), and by 10 to 23 ps on most
+  other outputs at SS. Allow that margin when you budget output hold at the
+  chip level.
+* The asynchronous inputs ``core_rst_n``, ``ring_rst_n`` and
+  ``scan_enable``. The block bounds them by ``set_max_delay
+  -ignore_clock_latency`` of one core period, while the model holds them as
+  setup arcs with the clock latency inside the block taken off, up to
+  246.7 ps optimistic at SS. Time these inputs against the
+  ``set_max_delay`` in ``func.sdc``, not against the model.
 
 ``make check-views`` and ``make check-views-b`` read the views back: the
 netlist links against the kit's views, the SPEF annotates every driver
@@ -214,8 +258,21 @@ that has a load, both constraint files read without a warning, the
 abstract has the netlist's ports, each timing model has the block's cell
 with every port, the models' largest clock-to-output delays fall from slow
 to typical to fast, and KLayout reads the GDS with one top cell of the
-abstract's size. The timing models' values are not compared with a flat
-timing of the block at the chip level; that was not run.
+abstract's size. The drivers without a load are listed by kind: on
+revision A, 33 unread inputs, 31 clock tree dummy loads and the 590 spare
+outputs.
+
+The models carry no power. Budget the block's supply network for the
+power at which its 2 % drop was signed off, 98.1 mW for revision A at the
+bench workload at TT (run signoff-11-a). That figure counts each SRAM
+twice: the kit's Liberty charges 5.17 mW a macro for its clock pins, and
+the sign-off adds the specification's 1.4 or 0.9 mW a macro on top, so
+the thirteen macros take 84.4 mW and the logic, registers and clock 13.7
+mW. For the chip's average power, plan about 33 mW, the block with the
+macros at the specification's figures alone (a trial on route-10-a,
+runs/power-grid.rst). Both figures rest on typical-only SRAM views, so
+they are estimates, and neither covers scan shift or a workload busier
+than the bench's.
 
 Spare cells
 -----------

@@ -9,7 +9,7 @@ A_SYNTH ?= $(BUILD)/synth.v
 B_SPEF := SPEF_SLOW=$(BUILD_B)/final.spef SPEF_FAST=$(BUILD_B)/final.spef SPEF_TYPICAL=$(BUILD_B)/final.spef
 
 .PHONY: eco-b gds-b views-b timing-b checks-b signoff-b check-disturbed-b check-clock-b check-scan-b check-reset-b \
-	check-views-b check-vt-b check-spares-b paths-b check-sdc-b check-sdc-signoff-b image-b
+	check-views-b check-vt-b check-spares-b paths-b check-sdc-b check-sdc-signoff-b check-model-b image-b
 eco-b: $(BUILD_B)/final.odb $(BUILD_B)/synth.v
 gds-b: $(BUILD_B)/final.gds
 
@@ -60,6 +60,13 @@ $(BUILD_B)/final.png: $(BUILD_B)/final.odb
 
 views-b: $(BUILD_B)/final.odb $(BUILD_B)/final.gds
 	export FLOW_SETUP=$(SETUP_B); $(call write_views,$(BUILD_B),$(LOG_B),constraints/func_b.sdc constraints/shift_b.sdc)
+
+# Timing models of B against B's flat block; A's faulted model exercises the
+# same script
+check-model-b: views-b
+	FLOW_SETUP=$(SETUP_B) VIEW_FOLDER=$(BUILD_B)/views COMPARE_FOLDER=$(BUILD_B)/model_compare $(OPENROAD) scripts/model_compare.tcl \
+		> $(LOG_B)/model_compare.log 2>&1 || { grep "^model_compare: .*FAIL\|^model_compare: beyond" $(LOG_B)/model_compare.log; exit 1; }
+	@tail -n 1 $(LOG_B)/model_compare.log
 
 # Hand-off constraints of B, read back as A's are; A's faulted copies
 # exercise the same scripts
@@ -124,7 +131,7 @@ check-spares-b: $(BUILD_B)/final.odb
 		|| { cat $(LOG_B)/check_spares.log; exit 1; }
 	@grep "^check_spares:" $(LOG_B)/check_spares.log
 
-checks-b: check-spares-b check-sdc-b check-disturbed-b check-clock-b check-scan-b check-reset-b check-views-b check-vt-b
+checks-b: check-spares-b check-sdc-b check-model-b check-disturbed-b check-clock-b check-scan-b check-reset-b check-views-b check-vt-b
 
 # Full sign-off of revision B
 signoff-b: $(BUILD_B)/synth.v $(BUILD_B)/final.gds views-b checks-b

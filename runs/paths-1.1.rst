@@ -98,8 +98,15 @@ different branches of the tree; a useful-skew move (a later capture on the
 sum-stage gates) is the cheaper lever if a later revision needs margin
 there.
 
-On route-11-a's global route the worst path is the one that ends routed
-at +13.2 ps above: at -0.4 ps in that session's global route, launch
-324.5 ps, capture 288.6 ps, 35.9 ps of skew (``path_options`` on
-build/predictor/5_1_grt.odb; its SLVT step stopped with a crash in the
-resizer, from an earlier version of the script, and was not run again).
+On route-11-a's global route (``path_options`` on
+build/predictor/5_1_grt.odb) the worst path is the one that ends routed at
++13.2 ps above::
+
+   path_options: as built slack -0.4 ps from u_datapath.g_table_9.u_weight_lane_9.read_row[6]$_DFF_P_/QN to u_datapath.sum_train_pair[42]$_DFF_P_/D, launch clock 324.5 ps, capture clock 288.6 ps
+   path_options: with launch and capture clocks equal the path would have 35.5 ps
+   path_options: path cells in SLVT slack 3.8 ps from read_weight_slot[4]$_SDFF_PN0_/QN to u_datapath.sum_train_pair[29]$_DFF_P_/D, launch clock 348.1 ps, capture clock 288.3 ps
+   path_options: 19 cells of the path swapped to SLVT, its endpoint then has 112.7 ps, the block's worst path 3.8 ps
+
+The same holds: 35.9 ps of skew against the path, 113 ps from SLVT on its
+19 cells, and the next path, into the same training pair sum, then leads
+with 59.8 ps of skew against it.

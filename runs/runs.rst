@@ -183,6 +183,46 @@ Cell counts leave out taps, fill and decap.
      - 0
      - 49,433
      - 7,426
+   * - place-11-a
+     - 10
+     - placement, with spares
+     - -10.5
+     - -63.6
+     - +11.5
+     - 0
+     - not run
+     - 46,111
+     - 6,929
+   * - cts-11-a
+     - 10
+     - clock tree
+     - +26.7
+     - 0
+     - +14.0
+     - not run
+     - not run
+     - 50,108
+     - 7,482
+   * - grt-11-a
+     - 10
+     - global route
+     - +28.7
+     - 0
+     - +10.6
+     - 0
+     - not run
+     - 50,185
+     - 7,493
+   * - route-11-a
+     - 10
+     - routed, extracted
+     - +13.2
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 50,185
+     - 7,493
 
 Runs place-08-a and place-08-b were on the first complete RTL, place-08-e
 on the RTL with trainings issued back to back, and the place-10 runs on the
@@ -198,6 +238,11 @@ from a clean checkout (runs/closure-a.rst), with repair margins at the
 tree and at global route, the post-route ECO in the chain and the wider
 supply mesh. Their placement equals place-10-c to the last figure, since
 neither the grid nor the margins reach placement.
+
+place-11-a to route-11-a are release 1.1's revision A: the same RTL,
+floorplan and grid, with 59 spare groups (649 cells, counted among the
+placed cells) fixed before global placement and the scan inputs freed
+until the stitch (runs/release-1.1.rst).
 
 Records
 -------
@@ -221,3 +266,7 @@ Records
   same with the nets near the slew limit split before the route.
 * release-1.0.rst: signoff-10-a, ``make signoff`` as one command for A and
   then B on the stages of route-10-b and eco-b-10-b.
+* release-1.1.rst: route-11-a with the spare cells, its sign-off
+  signoff-11-a, eco-b-11-a and the release runs.
+* paths-1.1.rst: the worst setup and hold paths of each mode and revision,
+  and what skew and SLVT would give on release 1.0's worst path.

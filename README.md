@@ -157,11 +157,11 @@ The test command, which the CI runs, is
     make ci
 
 It runs the flow through placement with its checks (an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply fail the run), the floorplan and scan check on the
-placed database and on a faulted copy that must fail it, `signoff run
---early` on the placed database, and `signoff run --only
-lock,design,bench,coverage,mutants`. It takes about 20 minutes on 8
+endpoint, a constraint that matches nothing, an illegal macro, an
+unconnected supply or a cell without a load fail the run), the floorplan
+and scan check and the spare cell check on the placed database and on
+faulted copies that must fail them, `signoff run --early` on the placed
+database, and `signoff run --only lock,design,bench,coverage,mutants`. It takes about 20 minutes on 8
 threads.
 
 `make signoff` rebuilds every stage of revision A from a clean checkout to
@@ -177,14 +177,15 @@ views, the own checks and the two sign-off runs.
 |---|---|
 | `make synth` | synthesis, `build/predictor/synth.v` |
 | `make floorplan` | scan flop swap, floorplan and power grid |
-| `make place` | placement with scan stitching and timing repair |
+| `make place` | spare cell groups, placement with scan stitching and timing repair |
 | `make cts` | clock tree with cloned clock gates, then repair |
 | `make grt` | global routing and repair |
 | `make route` | detailed routing, antenna check and fill |
 | `make eco` | post-route swaps to LVT on the block's own extraction, copied onto the routed database |
 | `make final` | final database, DEF, netlist and SPEF |
 | `make gds` | the GDS, streamed by KLayout |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC written by the timer, spare list |
+| `make paths`, `make paths-b` | worst setup and hold path of each mode from the final database |
 | `make checks` | the own checks below, each also on a faulted input |
 | `make image`, `make image-final` | pictures of the placed and routed block |
 | `make early` | `signoff run --early` on the placed database |
@@ -204,6 +205,10 @@ The project's own checks cover what `signoff` does not measure:
 | scan shift through every chain on the netlist | `scripts/scan_shift.tcl` | `check-scan`, `check-scan-b` |
 | four-state simulation after reset (Icarus) | `scripts/reset_xprop.tcl` | `check-reset`, `check-reset-b` |
 | hand-off views read back into OpenROAD and KLayout, with the timing models' corner order | `scripts/read_views.tcl`, `scripts/read_gds.py` | `check-views`, `check-views-b` |
+| spare cells: complete groups, fixed, inputs tied, outputs open, outside the keep-out and lane, each type within reach, unchanged since placement | `scripts/check_spares.tcl` | `check-spares` (placed, in `make ci`), `check-spares-final`, `check-spares-b` |
+| no cell but a spare or tie cell without a load | the placement stage's `check_loads` | in `make place`; its faulted input in `check-spares` |
+| hand-off SDC holds SDC commands only, and gives the worst slacks of the project's constraints and of the sign-off within 1 ps | `scripts/check_sdc.py`, `scripts/sdc_readback.tcl` | `check-sdc`, `check-sdc-signoff` and their B twins |
+| timing models against the flat block, per port and corner, 10 ps | `scripts/model_compare.tcl` | `check-model`, `check-model-b` |
 
 Each stage saves a database in `build/predictor` and is redone only when
 the content of its inputs changes. Set `NUM_THREADS` to pin the thread
