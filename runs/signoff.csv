@@ -23,17 +23,17 @@ predictor_b,bench_resolve_ready_low_cycles,0
 predictor_b,bench_resolve_ready_low_cycles_paired,0
 predictor_b,bench_response_latency_cycles,5
 predictor_b,bench_responses_per_request,1
-predictor_b,cell_area_um2,7426.48
+predictor_b,cell_area_um2,7519.56
 predictor_b,core_area_um2,22671.2
 predictor_b,die_area_um2,23340.1
 predictor_b,die_aspect,1.5
-predictor_b,excepted_endpoints,19697
+predictor_b,excepted_endpoints,19621
 predictor_b,exceptions,18
-predictor_b,hold_slack_ns,0.004908
+predictor_b,hold_slack_ns,0.007918
 predictor_b,max_delays_ns,11.071
 predictor_b,period_ns,1.071
-predictor_b,power_mw,98.3332
-predictor_b,setup_slack_ns,0.010857
+predictor_b,power_mw,98.2269
+predictor_b,setup_slack_ns,0.011868
 predictor_b,synth_cells,43320
-predictor_b,timed_endpoints,48569
-predictor_b,wire_length_um,442267
+predictor_b,timed_endpoints,48455
+predictor_b,wire_length_um,442214
