@@ -68,6 +68,63 @@ Shift setup at SS, +4625.1 ps (sign-off +4621.7 ps): from
 ``scan_out[6]``, 645.5 ps of arrival against half the 10 ns shift period
 as the output budget. Nothing limits it.
 
+Revision B, eco-b-11-a
+----------------------
+
+Functional setup at SS, +11.9 ps (sign-off +11.868 ps)::
+
+   Startpoint: read_weight_slot[0]$_SDFF_PN0_
+   Endpoint: u_datapath.g_slot[0].u_slot_adder.sum_pair[34]$_DFF_P_
+    20   13.7   28.1   86.6  328.9 ^ clkbuf_leaf_37_core_clk_regs/Y (BUFx12_ASAP7_75t_L)
+                28.8    2.5  331.4 ^ read_weight_slot[0]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_R)
+     2    4.1   69.9  114.9  446.3 v read_weight_slot[0]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_R)
+     ...  20 cells, 9 of them LVT ...
+     2    2.3   19.6   41.7 1109.1 v _45400_/Y (MAJx2_ASAP7_75t_L)
+     1   23.0  155.6   78.7 1187.8 ^ _45406_/Y (XNOR2x2_ASAP7_75t_L)
+               186.6   38.1 1225.9 ^ u_datapath.g_slot[0].u_slot_adder.sum_pair[34]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+    13    8.2   27.3   31.0 1324.0 ^ u_datapath.u_sum_gate.u_icg_clone_7/GCLK (ICGx5_ASAP7_75t_L)
+                27.4    0.9 1324.9 ^ u_datapath.g_slot[0].u_slot_adder.sum_pair[34]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                      -32.0 1292.9   clock uncertainty
+                        8.0 1300.9   clock reconvergence pessimism
+                      -63.1 1237.7   library setup time
+                              11.9   slack (MET)
+
+The select stage's weight register sits on the ungated register tree, whose
+leaf under a 17-load branch arrives at 331.4 ps, and the slot adder's
+pair-sum register on a clone of the sum gate at 253.9 ps: 77.5 ps of skew
+run against the path. The last XNOR drives 23 fF of wire to the capture
+flop, so its slew of 187 ps at D costs a 63.1 ps setup time, where a
+short wire gives about 40 ps. The frozen clock tree keeps the skew, and
+B's repair on its own global route brought the path from -14.6 ps to
++11.9 ps by sizing its data cells.
+
+Functional and shift hold at FF, +7.9 ps (the same path in both modes)::
+
+   Startpoint: u_datapath.chooser_write_byte[1]$_DFF_P_
+   Endpoint: u_datapath.u_chooser_sram.u_macro (fakeregfile_64x64)
+    24   18.3   26.6   19.7  150.5 ^ u_datapath.u_write_gate.u_icg_clone_6/GCLK (ICGx5_ASAP7_75t_L)
+                29.3    4.3  154.8 ^ u_datapath.chooser_write_byte[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+     2    2.3   23.1   44.7  199.5 ^ u_datapath.chooser_write_byte[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+     1    0.5    5.6   15.6  215.1 ^ hold16201/Y (BUFx2_ASAP7_75t_R)
+     6   10.1   36.6   20.9  235.9 ^ place14401/Y (BUFx2_ASAP7_75t_R)
+     1    1.4    8.6   22.7  258.6 ^ hold16202/Y (BUFx2_ASAP7_75t_R)
+     2    6.5   33.9   16.7  275.3 v _57339_/Y (NAND2x1_ASAP7_75t_R)
+                25.6    1.5  276.8 v u_datapath.u_chooser_sram.u_macro/wdata_in[57] (fakeregfile_64x64)
+     2   50.2   35.9   71.0  209.1 ^ clkbuf_macro_4/Y (BUFx12_ASAP7_75t_L)
+                29.0    5.4  214.5 ^ u_datapath.u_chooser_sram.u_macro/wclk (fakeregfile_64x64)
+                        8.0  222.5   clock uncertainty
+                       -3.6  218.9   clock reconvergence pessimism
+                       50.0  268.9   library hold time
+                               7.9   slack (MET)
+
+The chooser macro's write data needs 50 ps of hold, and its clock arrives
+59.7 ps after the write register's, on the macro's own buffer. Hold repair
+at A's global route put two hold buffers on the path; the rest of the
+margin is what they left.
+
+Shift setup at SS, +4613.3 ps (sign-off +4609.2 ps): the same scan-out
+path as in A. Nothing limits it.
+
 Release 1.0's worst path at global route
 ----------------------------------------
 
