@@ -94,9 +94,9 @@ leaf under a 17-load branch arrives at 331.4 ps, and the slot adder's
 pair-sum register on a clone of the sum gate at 253.9 ps: 77.5 ps of skew
 run against the path. The last XNOR drives 23 fF of wire to the capture
 flop, so its slew of 187 ps at D costs a 63.1 ps setup time, where a
-short wire gives about 40 ps. The frozen clock tree keeps the skew, and
-B's repair on its own global route brought the path from -14.6 ps to
-+11.9 ps by sizing its data cells.
+short wire gives about 40 ps. The frozen clock tree keeps the skew. B's routed block
+stood at -10.8 ps, and its post-route cell swaps to LVT brought it to
++11.9 ps.
 
 Functional and shift hold at FF, +7.9 ps (the same path in both modes)::
 

@@ -38,13 +38,17 @@ Both revisions are **signed off** on 62ddc86:
 
 * `make signoff NUM_THREADS=8`, one command on a clean checkout of
   62ddc86 (run signoff-11-b, runs/release-1.1.rst), gave SIGNOFF PASS for
-  revision A and then for revision B, with every own check passing. Its
+  revision A (28 checks) and then for revision B (29 checks), with every
+own check passing and A's each failing on its faulted input, in 82
+minutes with `runs/signoff.csv` unchanged. Its
   build folder held the stages of route-11-a and eco-b-11-a, whose inputs
   equal 62ddc86's, so make reused them by content hash; those stages were
   built on 8 threads from the same inputs (A through every stage, B by
   `make eco-b` on A's new final database).
-* `signoff run --release` on the same checkout and build: see
-  runs/release-1.1.rst for both verdicts.
+* `signoff run --release` on the same checkout and build gave SIGNOFF
+  PASS for `signoff/predictor.toml` (29 checks) and for
+  `signoff/predictor_b.toml` (30 checks), the record of `runs/signoff.csv`
+  compared in both.
 
 Nothing stands in `signoff/pending`. The figures below come from runs
 route-11-a and eco-b-11-a as judged in signoff-11-a (A) and the sign-off
@@ -179,11 +183,10 @@ threads.
 `make signoff` rebuilds every stage of revision A from a clean checkout to
 the GDS and the hand-off views, runs the project's own checks and then the
 whole sign-off, records its figures in `runs/signoff.csv`, and then does
-the same for revision B from A's final database (`make signoff-b`). From
-nothing, revision A took about three hours on 8 threads (runs/closure-a.rst)
-and B's ECO takes about 100 minutes more. With every stage already built
-for the same inputs (run signoff-10-b), the command took 68 minutes: the
-views, the own checks and the two sign-off runs.
+the same for revision B from A's final database (`make signoff-b`). On 8
+threads revision A's stages take about an hour, B's ECO 43 minutes, and
+the views, own checks and both sign-offs 82 minutes (run signoff-11-b,
+with every stage already built for the same inputs).
 
 | target | what it does |
 |---|---|
