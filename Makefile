@@ -2,6 +2,8 @@
 
 DESIGN := predictor
 BUILD := build/$(DESIGN)
+SHIP := build/$(DESIGN)_fallback
+SHIP_LOG := $(SHIP)/logs
 SETUP := flow/$(DESIGN)/setup.tcl
 NUM_THREADS ?= 8
 TABLES ?= 10
@@ -64,46 +66,47 @@ check-spares: $(BUILD)/3_place.odb
 	grep -q "check: 1 cells drive no load: loads_fault_buffer" $(LOG)/loads_fault.log
 	@echo "check-spares: the faulted copy fails groups, tied, unused, reach and frozen, and an unloaded buffer fails the load check"
 
-# Spare cells on the final database, unchanged since placement
-check-spares-final: $(BUILD)/final.odb
-	DB=$< PLACED_DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_spares.tcl > $(LOG)/check_spares_final.log 2>&1 \
-		|| { cat $(LOG)/check_spares_final.log; exit 1; }
-	@grep "^check_spares:" $(LOG)/check_spares_final.log
+# Spare cells on the final database, unchanged since placement but for the
+# spares that the ECO lists as used. The reach of the spares left is a figure.
+check-spares-final: $(SHIP)/final.odb
+	DB=$< PLACED_DB=$(BUILD)/3_place.odb USED_SPARES=$(SHIP)/spares_used.txt $(OPENROAD) scripts/check_spares.tcl > $(SHIP_LOG)/check_spares_final.log 2>&1 \
+		|| { cat $(SHIP_LOG)/check_spares_final.log; exit 1; }
+	@grep "^check_spares:" $(SHIP_LOG)/check_spares_final.log
 
 # Constraints and taps at sign-off, on the placed database
-early: $(BUILD)/3_place.odb
+early: $(BUILD)/3_place.odb fallback-source
 	signoff run signoff/$(DESIGN).toml --early $<
 
 # Own checks on the final database
 # Each check also runs on a faulted copy that it must fail. The extraction of
 # the final stage serves every corner, because the kit has one set of
 # extraction rules.
-FINAL_SPEF := SPEF_SLOW=$(BUILD)/final.spef SPEF_FAST=$(BUILD)/final.spef SPEF_TYPICAL=$(BUILD)/final.spef
+FINAL_SPEF := SPEF_SLOW=$(SHIP)/final.spef SPEF_FAST=$(SHIP)/final.spef SPEF_TYPICAL=$(SHIP)/final.spef
 
-check-clock: $(BUILD)/final.odb
+check-clock: $(SHIP)/final.odb
 	DB=$< $(FINAL_SPEF) $(OPENROAD) scripts/clock_skew.tcl
-	DB=$< FAULT_DB=$(BUILD)/clock_skew_fault.odb $(OPENROAD) tests/cases/clock_skew_fault.tcl > $(LOG)/clock_skew_fault_copy.log 2>&1
-	! DB=$(BUILD)/clock_skew_fault.odb $(OPENROAD) scripts/clock_skew.tcl > $(LOG)/clock_skew_fault.log 2>&1
-	grep -q "skew *FAIL" $(LOG)/clock_skew_fault.log
-	! DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/clock_skew.tcl > $(LOG)/clock_skew_ideal.log 2>&1
-	grep -q "no clock tree on core_clk" $(LOG)/clock_skew_ideal.log
+	DB=$< FAULT_DB=$(SHIP)/clock_skew_fault.odb $(OPENROAD) tests/cases/clock_skew_fault.tcl > $(SHIP_LOG)/clock_skew_fault_copy.log 2>&1
+	! DB=$(SHIP)/clock_skew_fault.odb $(OPENROAD) scripts/clock_skew.tcl > $(SHIP_LOG)/clock_skew_fault.log 2>&1
+	grep -q "skew *FAIL" $(SHIP_LOG)/clock_skew_fault.log
+	! DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/clock_skew.tcl > $(SHIP_LOG)/clock_skew_ideal.log 2>&1
+	grep -q "no clock tree on core_clk" $(SHIP_LOG)/clock_skew_ideal.log
 	@echo "check-clock: the faulted copy fails skew and the placed database fails for want of a tree"
 
-check-vt: $(BUILD)/final.odb
+check-vt: $(SHIP)/final.odb
 	DB=$< $(OPENROAD) scripts/vt_share.tcl
-	DB=$< FAULT_DB=$(BUILD)/vt_share_fault.odb $(OPENROAD) tests/cases/vt_share_fault.tcl > $(LOG)/vt_share_fault_copy.log 2>&1
-	! DB=$(BUILD)/vt_share_fault.odb $(OPENROAD) scripts/vt_share.tcl > $(LOG)/vt_share_fault.log 2>&1
-	grep -q "vt_share: FAIL SLVT" $(LOG)/vt_share_fault.log
+	DB=$< FAULT_DB=$(SHIP)/vt_share_fault.odb $(OPENROAD) tests/cases/vt_share_fault.tcl > $(SHIP_LOG)/vt_share_fault_copy.log 2>&1
+	! DB=$(SHIP)/vt_share_fault.odb $(OPENROAD) scripts/vt_share.tcl > $(SHIP_LOG)/vt_share_fault.log 2>&1
+	grep -q "vt_share: FAIL SLVT" $(SHIP_LOG)/vt_share_fault.log
 	@echo "check-vt: the faulted copy fails the SLVT share"
 
 # The disturbed-cell count is revision B's. Until its database exists, the
 # check runs on a legal and a faulted copy of revision A.
-check-disturbed: $(BUILD)/final.odb
-	DB=$< FAULT_DB=$(BUILD)/disturbed_fault.odb $(OPENROAD) tests/cases/disturbed_fault.tcl > $(LOG)/disturbed_fault_copy.log 2>&1
-	DB=$< LEGAL_DB=$(BUILD)/disturbed_legal.odb $(OPENROAD) tests/cases/disturbed_fault.tcl > $(LOG)/disturbed_legal_copy.log 2>&1
-	BASE_DB=$< ECO_DB=$(BUILD)/disturbed_legal.odb $(OPENROAD) scripts/disturbed.tcl
-	! BASE_DB=$< ECO_DB=$(BUILD)/disturbed_fault.odb $(OPENROAD) scripts/disturbed.tcl > $(LOG)/disturbed_fault.log 2>&1
-	for item in share flops_added clock_cells macros flop_moves; do grep -q "$$item *FAIL" $(LOG)/disturbed_fault.log || exit 1; done
+check-disturbed: $(SHIP)/final.odb
+	DB=$< FAULT_DB=$(SHIP)/disturbed_fault.odb $(OPENROAD) tests/cases/disturbed_fault.tcl > $(SHIP_LOG)/disturbed_fault_copy.log 2>&1
+	DB=$< LEGAL_DB=$(SHIP)/disturbed_legal.odb $(OPENROAD) tests/cases/disturbed_fault.tcl > $(SHIP_LOG)/disturbed_legal_copy.log 2>&1
+	BASE_DB=$< ECO_DB=$(SHIP)/disturbed_legal.odb $(OPENROAD) scripts/disturbed.tcl
+	! BASE_DB=$< ECO_DB=$(SHIP)/disturbed_fault.odb $(OPENROAD) scripts/disturbed.tcl > $(SHIP_LOG)/disturbed_fault.log 2>&1
+	for item in share flops_added clock_cells macros flop_moves; do grep -q "$$item *FAIL" $(SHIP_LOG)/disturbed_fault.log || exit 1; done
 	@echo "check-disturbed: the faulted copy fails share, flops_added, clock_cells, macros and flop_moves"
 
 # Hand-off views
@@ -114,7 +117,7 @@ VIEW_CORNERS := slow fast typical
 # the shift mode
 define write_views
 	for corner in $(VIEW_CORNERS); do \
-		VIEW_CORNER=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_FOLDER=$(1)/views STAGE_INPUT=$< \
+		VIEW_CORNER=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_FOLDER=$(1)/views STAGE_INPUT=$< USED_SPARES=$(1)/spares_used.txt \
 			$(OPENROAD) flow/scripts/views.tcl > $(2)/7_views_$$corner.log 2>&1 || { tail -20 $(2)/7_views_$$corner.log; exit 1; }; \
 		grep "^views:" $(2)/7_views_$$corner.log; \
 	done; \
@@ -129,19 +132,19 @@ define write_views
 	cp $(1)/final.v $(1)/final.spef $(1)/final.gds $(1)/views/
 endef
 
-views: $(BUILD)/final.odb $(BUILD)/final.gds
-	$(call write_views,$(BUILD),$(LOG),constraints/func.sdc constraints/shift.sdc)
+views: $(SHIP)/final.odb $(SHIP)/final.gds
+	$(call write_views,$(SHIP),$(SHIP_LOG),constraints/func.sdc constraints/shift.sdc)
 
 # Time the timing models against the flat block, and a faulted model
 check-model: views
-	VIEW_FOLDER=$(BUILD)/views COMPARE_FOLDER=$(BUILD)/model_compare $(OPENROAD) scripts/model_compare.tcl \
-		> $(LOG)/model_compare.log 2>&1 || { grep "^model_compare: .*FAIL\|^model_compare: beyond" $(LOG)/model_compare.log; exit 1; }
-	@tail -n 1 $(LOG)/model_compare.log
-	python3 tests/cases/model_fault.py $(BUILD)/views $(BUILD)/model_fault > $(LOG)/model_fault_copy.log
-	! MODEL_CORNERS=slow VIEW_FOLDER=$(BUILD)/model_fault COMPARE_FOLDER=$(BUILD)/model_fault_compare \
-		$(OPENROAD) scripts/model_compare.tcl > $(LOG)/model_fault.log 2>&1
+	VIEW_FOLDER=$(SHIP)/views COMPARE_FOLDER=$(SHIP)/model_compare $(OPENROAD) scripts/model_compare.tcl \
+		> $(SHIP_LOG)/model_compare.log 2>&1 || { grep "^model_compare: .*FAIL\|^model_compare: beyond" $(SHIP_LOG)/model_compare.log; exit 1; }
+	@tail -n 1 $(SHIP_LOG)/model_compare.log
+	python3 tests/cases/model_fault.py $(SHIP)/views $(SHIP)/model_fault > $(SHIP_LOG)/model_fault_copy.log
+	! MODEL_CORNERS=slow VIEW_FOLDER=$(SHIP)/model_fault COMPARE_FOLDER=$(SHIP)/model_fault_compare \
+		$(OPENROAD) scripts/model_compare.tcl > $(SHIP_LOG)/model_fault.log 2>&1
 	awk '$$2 == "slow" && $$3 == "setup" && $$6 == "FAIL" && (($$5 == "request_valid" && $$12 > 40) || \
-		($$5 == "response_valid" && $$12 < -400)) {found++} END {exit found != 2}' $(LOG)/model_fault.log
+		($$5 == "response_valid" && $$12 < -400)) {found++} END {exit found != 2}' $(SHIP_LOG)/model_fault.log
 	@echo "check-model: the faulted model fails request_valid's setup and response_valid's edge"
 
 # Hand-off constraints
@@ -158,15 +161,15 @@ define read_back_sdc
 endef
 
 check-sdc: views
-	python3 scripts/check_sdc.py $(BUILD)/views/func.sdc $(BUILD)/views/shift.sdc
-	! python3 scripts/check_sdc.py constraints/func.sdc > $(LOG)/check_sdc_project.log
-	grep -q "source is no SDC command" $(LOG)/check_sdc_project.log
-	$(call read_back_sdc,$(BUILD),$(LOG),sdc_readback,)
-	python3 tests/cases/sdc_fault.py $(BUILD)/views $(BUILD)/sdc_fault > $(LOG)/sdc_fault_copy.log
-	! python3 scripts/check_sdc.py $(BUILD)/sdc_fault/shift.sdc > $(LOG)/sdc_fault_check.log
-	grep -q "source is no SDC command" $(LOG)/sdc_fault_check.log
-	! VIEW_CORNER=slow VIEW_MODE=func VIEW_FOLDER=$(BUILD)/sdc_fault $(OPENROAD) scripts/sdc_readback.tcl > $(LOG)/sdc_fault_readback.log 2>&1
-	tail -n 1 $(LOG)/sdc_fault_readback.log | grep -q "^sdc_readback: FAIL constraints, macros, ports (func at slow)$$"
+	python3 scripts/check_sdc.py $(SHIP)/views/func.sdc $(SHIP)/views/shift.sdc
+	! python3 scripts/check_sdc.py constraints/func.sdc > $(SHIP_LOG)/check_sdc_project.log
+	grep -q "source is no SDC command" $(SHIP_LOG)/check_sdc_project.log
+	$(call read_back_sdc,$(SHIP),$(SHIP_LOG),sdc_readback,)
+	python3 tests/cases/sdc_fault.py $(SHIP)/views $(SHIP)/sdc_fault > $(SHIP_LOG)/sdc_fault_copy.log
+	! python3 scripts/check_sdc.py $(SHIP)/sdc_fault/shift.sdc > $(SHIP_LOG)/sdc_fault_check.log
+	grep -q "source is no SDC command" $(SHIP_LOG)/sdc_fault_check.log
+	! VIEW_CORNER=slow VIEW_MODE=func VIEW_FOLDER=$(SHIP)/sdc_fault $(OPENROAD) scripts/sdc_readback.tcl > $(SHIP_LOG)/sdc_fault_readback.log 2>&1
+	tail -n 1 $(SHIP_LOG)/sdc_fault_readback.log | grep -q "^sdc_readback: FAIL constraints, macros, ports (func at slow)$$"
 	@echo "check-sdc: constraints/func.sdc and the faulted shift.sdc are not SDC, and the faulted func.sdc fails constraints, macros and ports"
 
 # Against the sign-off's worst slacks, after a sign-off run of the same database
@@ -182,11 +185,11 @@ check-sdc-signoff: views
 # Read the hand-off views back into OpenROAD and KLayout, and a faulted copy
 # that must fail
 check-views: views
-	VIEW_FOLDER=$(BUILD)/views $(OPENROAD) scripts/read_views.tcl > $(LOG)/read_views.log 2>&1 || { grep "^read_" $(LOG)/read_views.log; exit 1; }
-	@grep "^read_" $(LOG)/read_views.log
-	python3 tests/cases/views_fault.py $(BUILD)/views $(BUILD)/views_fault > $(LOG)/views_fault_copy.log
-	! VIEW_FOLDER=$(BUILD)/views_fault $(OPENROAD) scripts/read_views.tcl > $(LOG)/views_fault.log 2>&1
-	tail -n 1 $(LOG)/views_fault.log | grep -q "^read_views: FAIL corners, lef, sdc$$"
+	VIEW_FOLDER=$(SHIP)/views $(OPENROAD) scripts/read_views.tcl > $(SHIP_LOG)/read_views.log 2>&1 || { grep "^read_" $(SHIP_LOG)/read_views.log; exit 1; }
+	@grep "^read_" $(SHIP_LOG)/read_views.log
+	python3 tests/cases/views_fault.py $(SHIP)/views $(SHIP)/views_fault > $(SHIP_LOG)/views_fault_copy.log
+	! VIEW_FOLDER=$(SHIP)/views_fault $(OPENROAD) scripts/read_views.tcl > $(SHIP_LOG)/views_fault.log 2>&1
+	tail -n 1 $(SHIP_LOG)/views_fault.log | grep -q "^read_views: FAIL corners, lef, sdc$$"
 	@echo "check-views: the faulted copy fails corners, lef and sdc"
 
 # Worst setup path at the slow corner and worst hold path at the fast one, in
@@ -200,45 +203,46 @@ define report_paths
 	done
 endef
 
-paths: $(BUILD)/final.odb
-	$(call report_paths,$(BUILD),$(LOG),$(SETUP),final)
+paths: $(SHIP)/final.odb
+	$(call report_paths,$(SHIP),$(SHIP_LOG),$(SETUP),final)
 
 # Scan shift through every chain and the four-state reset simulation, on the
 # final netlist. The chains are those that placement stitched.
 CHAIN_LIST := $(BUILD)/reports/3_place_scan_chains.txt
 
-check-scan: $(BUILD)/final.odb
+check-scan: $(SHIP)/final.odb
 	NETLIST_DB=$< CHAIN_LIST=$(CHAIN_LIST) $(OPENROAD) scripts/scan_shift.tcl
-	NETLIST_DB=$< CHAIN_LIST=$(CHAIN_LIST) FAULT_DB=$(BUILD)/scan_fault.odb \
-		$(OPENROAD) tests/cases/scan_shift_fault.tcl > $(LOG)/scan_fault.log 2>&1
-	! NETLIST_DB=$(BUILD)/scan_fault.odb CHAIN_LIST=$(CHAIN_LIST) NETSIM_DIR=$(BUILD)/netsim/scan_fault \
-		$(OPENROAD) scripts/scan_shift.tcl > $(LOG)/scan_fault_check.log 2>&1
-	tail -n 1 $(LOG)/scan_fault_check.log | grep -q "^scan_shift: FAIL wrong bits out of chain 3, chain 5$$"
-	! NETLIST_DB=$< CHAIN_LIST=$(BUILD)/no_such_list.txt $(OPENROAD) scripts/scan_shift.tcl > $(LOG)/scan_missing.log 2>&1
-	tail -n 1 $(LOG)/scan_missing.log | grep -q "^scan_shift: FAIL missing file"
+	NETLIST_DB=$< CHAIN_LIST=$(CHAIN_LIST) FAULT_DB=$(SHIP)/scan_fault.odb \
+		$(OPENROAD) tests/cases/scan_shift_fault.tcl > $(SHIP_LOG)/scan_fault.log 2>&1
+	! NETLIST_DB=$(SHIP)/scan_fault.odb CHAIN_LIST=$(CHAIN_LIST) NETSIM_DIR=$(SHIP)/netsim/scan_fault \
+		$(OPENROAD) scripts/scan_shift.tcl > $(SHIP_LOG)/scan_fault_check.log 2>&1
+	tail -n 1 $(SHIP_LOG)/scan_fault_check.log | grep -q "^scan_shift: FAIL wrong bits out of chain 3, chain 5$$"
+	! NETLIST_DB=$< CHAIN_LIST=$(SHIP)/no_such_list.txt $(OPENROAD) scripts/scan_shift.tcl > $(SHIP_LOG)/scan_missing.log 2>&1
+	tail -n 1 $(SHIP_LOG)/scan_missing.log | grep -q "^scan_shift: FAIL missing file"
 	@echo "check-scan: the faulted copy fails chains 3 and 5, and a missing chain list fails"
 
-check-reset: $(BUILD)/final.odb
+check-reset: $(SHIP)/final.odb
 	NETLIST_DB=$< $(OPENROAD) scripts/reset_xprop.tcl
-	NETLIST_DB=$< FAULT_DB=$(BUILD)/reset_fault.odb $(OPENROAD) tests/cases/reset_xprop_fault.tcl > $(LOG)/reset_fault.log 2>&1
-	! NETLIST_DB=$(BUILD)/reset_fault.odb NETSIM_DIR=$(BUILD)/netsim/reset_fault \
-		$(OPENROAD) scripts/reset_xprop.tcl > $(LOG)/reset_fault_check.log 2>&1
-	tail -n 1 $(LOG)/reset_fault_check.log | grep -q "^reset_xprop: FAIL unknown after the reset: .*resolve_ready"
+	NETLIST_DB=$< FAULT_DB=$(SHIP)/reset_fault.odb $(OPENROAD) tests/cases/reset_xprop_fault.tcl > $(SHIP_LOG)/reset_fault.log 2>&1
+	! NETLIST_DB=$(SHIP)/reset_fault.odb NETSIM_DIR=$(SHIP)/netsim/reset_fault \
+		$(OPENROAD) scripts/reset_xprop.tcl > $(SHIP_LOG)/reset_fault_check.log 2>&1
+	tail -n 1 $(SHIP_LOG)/reset_fault_check.log | grep -q "^reset_xprop: FAIL unknown after the reset: .*resolve_ready"
 	@echo "check-reset: the copy without a core reset leaves resolve_ready unknown"
 
-checks: check-floorplan check-spares check-spares-final check-clock check-vt check-disturbed check-scan check-reset check-views check-sdc check-model
+checks: check-floorplan check-spares check-base check-spares-final check-spares-used check-masks check-clock check-vt check-disturbed check-scan check-reset check-views check-sdc check-model
 
 # Full sign-off
-# From a clean checkout this rebuilds every stage of revision A to the GDS,
-# runs the own checks and then the whole sign-off, and records its figures.
-# Revision B follows from A's final database in the same way.
-signoff: $(BUILD)/synth.v $(BUILD)/final.gds views checks
+# From a clean checkout this rebuilds release 1.1's layout of revision A to
+# the GDS, checks it against the released checksums, makes the ECO of
+# release 1.2 on it, runs the own checks and then the whole sign-off, and
+# records its figures. Revision B follows in the same way.
+signoff: $(SHIP)/synth.v $(SHIP)/final.gds views checks
 	signoff run signoff/$(DESIGN).toml --record
 	$(MAKE) check-sdc-signoff
 	$(MAKE) signoff-b
 
 # Continuous integration
-ci: flow-ci check-floorplan check-spares early
+ci: flow-ci check-floorplan check-spares fallback-source early
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	@echo "ci: passed the flow through placement, the floorplan and spare checks, early sign-off and the function checks with coverage"
 	@echo "ci: 5 passed, 0 failed"
@@ -387,3 +391,4 @@ clean:
 FORCE:
 
 include flow/revision_b.mk
+include flow/fallback.mk

@@ -1,12 +1,14 @@
 # Revision B, by ECO on revision A's routed database
 
 BUILD_B := build/$(DESIGN)_b
+SHIP_B := build/$(DESIGN)_b_fallback
+SHIP_LOG_B := $(SHIP_B)/logs
 SETUP_B := flow/$(DESIGN)/eco_b.tcl
 LOG_B := $(BUILD_B)/logs
 A_FINAL ?= $(BUILD)/final.odb
 A_CHAIN_LIST ?= $(CHAIN_LIST)
 A_SYNTH ?= $(BUILD)/synth.v
-B_SPEF := SPEF_SLOW=$(BUILD_B)/final.spef SPEF_FAST=$(BUILD_B)/final.spef SPEF_TYPICAL=$(BUILD_B)/final.spef
+B_SPEF := SPEF_SLOW=$(SHIP_B)/final.spef SPEF_FAST=$(SHIP_B)/final.spef SPEF_TYPICAL=$(SHIP_B)/final.spef
 
 .PHONY: eco-b gds-b views-b timing-b checks-b signoff-b check-disturbed-b check-clock-b check-scan-b check-reset-b \
 	check-views-b check-vt-b check-spares-b paths-b check-sdc-b check-sdc-signoff-b check-model-b image-b
@@ -54,86 +56,87 @@ $(BUILD_B)/final.gds: $(BUILD_B)/final.odb
 	$(call stream_gds,$(BUILD_B),$(LOG_B))
 
 # Layout picture of B, from the boxes that its final stage wrote
-image-b: $(BUILD_B)/final.png
-$(BUILD_B)/final.png: $(BUILD_B)/final.odb
-	klayout -zz -rd boxes_file=$(BUILD_B)/reports/final_boxes.txt -rd out_file=$@ -r flow/scripts/image.py
+image-b: $(SHIP_B)/final.png
+$(SHIP_B)/final.png: $(SHIP_B)/final.odb
+	klayout -zz -rd boxes_file=$(SHIP_B)/reports/final_boxes.txt -rd out_file=$@ -r flow/scripts/image.py
 
-views-b: $(BUILD_B)/final.odb $(BUILD_B)/final.gds
-	export FLOW_SETUP=$(SETUP_B); $(call write_views,$(BUILD_B),$(LOG_B),constraints/func_b.sdc constraints/shift_b.sdc)
+views-b: $(SHIP_B)/final.odb $(SHIP_B)/final.gds
+	export FLOW_SETUP=$(SETUP_B); $(call write_views,$(SHIP_B),$(SHIP_LOG_B),constraints/func_b.sdc constraints/shift_b.sdc)
 
 # Timing models of B against B's flat block; A's faulted model exercises the
 # same script
 check-model-b: views-b
-	FLOW_SETUP=$(SETUP_B) VIEW_FOLDER=$(BUILD_B)/views COMPARE_FOLDER=$(BUILD_B)/model_compare $(OPENROAD) scripts/model_compare.tcl \
-		> $(LOG_B)/model_compare.log 2>&1 || { grep "^model_compare: .*FAIL\|^model_compare: beyond" $(LOG_B)/model_compare.log; exit 1; }
-	@tail -n 1 $(LOG_B)/model_compare.log
+	FLOW_SETUP=$(SETUP_B) VIEW_FOLDER=$(SHIP_B)/views COMPARE_FOLDER=$(SHIP_B)/model_compare $(OPENROAD) scripts/model_compare.tcl \
+		> $(SHIP_LOG_B)/model_compare.log 2>&1 || { grep "^model_compare: .*FAIL\|^model_compare: beyond" $(SHIP_LOG_B)/model_compare.log; exit 1; }
+	@tail -n 1 $(SHIP_LOG_B)/model_compare.log
 
 # Hand-off constraints of B, read back as A's are; A's faulted copies
 # exercise the same scripts
 check-sdc-b: views-b
-	python3 scripts/check_sdc.py $(BUILD_B)/views/func.sdc $(BUILD_B)/views/shift.sdc
-	export FLOW_SETUP=$(SETUP_B); $(call read_back_sdc,$(BUILD_B),$(LOG_B),sdc_readback,)
+	python3 scripts/check_sdc.py $(SHIP_B)/views/func.sdc $(SHIP_B)/views/shift.sdc
+	export FLOW_SETUP=$(SETUP_B); $(call read_back_sdc,$(SHIP_B),$(SHIP_LOG_B),sdc_readback,)
 
 check-sdc-signoff-b: views-b
-	export FLOW_SETUP=$(SETUP_B); $(call read_back_sdc,$(BUILD_B),$(LOG_B),sdc_signoff,SPEF=build/signoff/$(DESIGN)_b/parasitics/$$tag.spef SIGNOFF_REPORT=build/signoff/$(DESIGN)_b/report.json SIGNOFF_DB=$(BUILD_B)/final.odb)
+	export FLOW_SETUP=$(SETUP_B); $(call read_back_sdc,$(SHIP_B),$(SHIP_LOG_B),sdc_signoff,SPEF=build/signoff/$(DESIGN)_b/parasitics/$$tag.spef SIGNOFF_REPORT=build/signoff/$(DESIGN)_b/report.json SIGNOFF_DB=$(SHIP_B)/final.odb)
 
 # Timing of both modes on the extracted parasitics
-timing-b: $(BUILD_B)/final.odb
+timing-b: $(SHIP_B)/final.odb
 	for mode in func shift; do \
 		TIMING_MODE=$$mode FLOW_SETUP=$(SETUP_B) FLOW_BUILD=$(BUILD_B) STAGE_INPUT=$< $(OPENROAD) flow/scripts/timing_b.tcl \
-			> $(LOG_B)/timing_$$mode.log 2>&1 || { tail -20 $(LOG_B)/timing_$$mode.log; exit 1; }; \
-		grep "^timing:" $(LOG_B)/timing_$$mode.log; \
+			> $(SHIP_LOG_B)/timing_$$mode.log 2>&1 || { tail -20 $(SHIP_LOG_B)/timing_$$mode.log; exit 1; }; \
+		grep "^timing:" $(SHIP_LOG_B)/timing_$$mode.log; \
 	done
 
-paths-b: $(BUILD_B)/final.odb
-	$(call report_paths,$(BUILD_B),$(LOG_B),$(SETUP_B),final_b)
+paths-b: $(SHIP_B)/final.odb
+	$(call report_paths,$(SHIP_B),$(SHIP_LOG_B),$(SETUP_B),final_b)
 
 # Own checks against revision A
-# The disturbed count covers the share of changed instances, added flops,
+# The disturbed count is taken against A's database of the same release. It covers the share of changed instances, added flops,
 # clock cells, macros and flop moves. The clock, scan, reset and threshold
 # voltage checks run unchanged on B's database. Their faulted inputs are
 # exercised by the checks of revision A, since none of the scripts changed
 # for B.
-check-disturbed-b: $(BUILD_B)/final.odb
-	BASE_DB=$(A_FINAL) ECO_DB=$< $(OPENROAD) scripts/disturbed.tcl > $(LOG_B)/disturbed.log 2>&1 \
-		|| { cat $(LOG_B)/disturbed.log; exit 1; }
-	grep "^disturbed:" $(LOG_B)/disturbed.log
+check-disturbed-b: $(SHIP_B)/final.odb
+	BASE_DB=$(SHIP)/final.odb ECO_DB=$< $(OPENROAD) scripts/disturbed.tcl > $(SHIP_LOG_B)/disturbed.log 2>&1 \
+		|| { cat $(SHIP_LOG_B)/disturbed.log; exit 1; }
+	grep "^disturbed:" $(SHIP_LOG_B)/disturbed.log
 
-check-clock-b: $(BUILD_B)/final.odb
-	FLOW_SETUP=$(SETUP_B) DB=$< $(B_SPEF) $(OPENROAD) scripts/clock_skew.tcl > $(LOG_B)/clock_skew.log 2>&1 \
-		|| { cat $(LOG_B)/clock_skew.log; exit 1; }
-	grep "^clock_skew: .*\(pass\|FAIL\|PASS\)" $(LOG_B)/clock_skew.log
+check-clock-b: $(SHIP_B)/final.odb
+	FLOW_SETUP=$(SETUP_B) DB=$< $(B_SPEF) $(OPENROAD) scripts/clock_skew.tcl > $(SHIP_LOG_B)/clock_skew.log 2>&1 \
+		|| { cat $(SHIP_LOG_B)/clock_skew.log; exit 1; }
+	grep "^clock_skew: .*\(pass\|FAIL\|PASS\)" $(SHIP_LOG_B)/clock_skew.log
 
-check-scan-b: $(BUILD_B)/final.odb
-	NETLIST_DB=$< CHAIN_LIST=$(A_CHAIN_LIST) NETSIM_DIR=$(BUILD_B)/netsim/scan_shift \
-		$(OPENROAD) scripts/scan_shift.tcl > $(LOG_B)/scan_shift.log 2>&1 || { tail -20 $(LOG_B)/scan_shift.log; exit 1; }
-	tail -n 1 $(LOG_B)/scan_shift.log
+check-scan-b: $(SHIP_B)/final.odb
+	NETLIST_DB=$< CHAIN_LIST=$(A_CHAIN_LIST) NETSIM_DIR=$(SHIP_B)/netsim/scan_shift \
+		$(OPENROAD) scripts/scan_shift.tcl > $(SHIP_LOG_B)/scan_shift.log 2>&1 || { tail -20 $(SHIP_LOG_B)/scan_shift.log; exit 1; }
+	tail -n 1 $(SHIP_LOG_B)/scan_shift.log
 
-check-reset-b: $(BUILD_B)/final.odb
-	NETLIST_DB=$< NETSIM_DIR=$(BUILD_B)/netsim/reset_xprop \
-		$(OPENROAD) scripts/reset_xprop.tcl > $(LOG_B)/reset_xprop.log 2>&1 || { tail -20 $(LOG_B)/reset_xprop.log; exit 1; }
-	tail -n 1 $(LOG_B)/reset_xprop.log
+check-reset-b: $(SHIP_B)/final.odb
+	NETLIST_DB=$< NETSIM_DIR=$(SHIP_B)/netsim/reset_xprop \
+		$(OPENROAD) scripts/reset_xprop.tcl > $(SHIP_LOG_B)/reset_xprop.log 2>&1 || { tail -20 $(SHIP_LOG_B)/reset_xprop.log; exit 1; }
+	tail -n 1 $(SHIP_LOG_B)/reset_xprop.log
 
 # The hand-off views of B are read back as A's are; the faulted copy of A's
 # views exercises the same script.
 check-views-b: views-b
-	FLOW_SETUP=$(SETUP_B) VIEW_FOLDER=$(BUILD_B)/views $(OPENROAD) scripts/read_views.tcl > $(LOG_B)/read_views.log 2>&1 \
-		|| { grep "^read_" $(LOG_B)/read_views.log; exit 1; }
-	@grep "^read_" $(LOG_B)/read_views.log
+	FLOW_SETUP=$(SETUP_B) VIEW_FOLDER=$(SHIP_B)/views $(OPENROAD) scripts/read_views.tcl > $(SHIP_LOG_B)/read_views.log 2>&1 \
+		|| { grep "^read_" $(SHIP_LOG_B)/read_views.log; exit 1; }
+	@grep "^read_" $(SHIP_LOG_B)/read_views.log
 
-check-vt-b: $(BUILD_B)/final.odb
-	DB=$< $(OPENROAD) scripts/vt_share.tcl > $(LOG_B)/vt_share.log 2>&1 || { grep "^vt_share" $(LOG_B)/vt_share.log; exit 1; }
-	grep "^vt_share: PASS" $(LOG_B)/vt_share.log
+check-vt-b: $(SHIP_B)/final.odb
+	DB=$< $(OPENROAD) scripts/vt_share.tcl > $(SHIP_LOG_B)/vt_share.log 2>&1 || { grep "^vt_share" $(SHIP_LOG_B)/vt_share.log; exit 1; }
+	grep "^vt_share: PASS" $(SHIP_LOG_B)/vt_share.log
 
-# The spares of A's placement must stand unchanged in B
-check-spares-b: $(BUILD_B)/final.odb
-	DB=$< PLACED_DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_spares.tcl > $(LOG_B)/check_spares.log 2>&1 \
-		|| { cat $(LOG_B)/check_spares.log; exit 1; }
-	@grep "^check_spares:" $(LOG_B)/check_spares.log
+# The spares of A's placement must stand unchanged in B, but for those that
+# B's ECO lists as used
+check-spares-b: $(SHIP_B)/final.odb
+	DB=$< PLACED_DB=$(BUILD)/3_place.odb USED_SPARES=$(SHIP_B)/spares_used.txt $(OPENROAD) scripts/check_spares.tcl > $(SHIP_LOG_B)/check_spares.log 2>&1 \
+		|| { cat $(SHIP_LOG_B)/check_spares.log; exit 1; }
+	@grep "^check_spares:" $(SHIP_LOG_B)/check_spares.log
 
-checks-b: check-spares-b check-sdc-b check-model-b check-disturbed-b check-clock-b check-scan-b check-reset-b check-views-b check-vt-b
+checks-b: check-spares-b check-masks-b check-sdc-b check-model-b check-disturbed-b check-clock-b check-scan-b check-reset-b check-views-b check-vt-b
 
 # Full sign-off of revision B
-signoff-b: $(BUILD_B)/synth.v $(BUILD_B)/final.gds views-b checks-b
+signoff-b: $(SHIP)/synth.v $(SHIP_B)/final.gds views-b checks-b
 	signoff run signoff/$(DESIGN)_b.toml --record
 	$(MAKE) check-sdc-signoff-b

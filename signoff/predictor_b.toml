@@ -1,27 +1,19 @@
-# Branch direction predictor, revision B
+# Branch direction predictor, revision B, release 1.2
 include = ["signoff/predictor_b.limits.toml", "signoff/predictor.limits.toml", "signoff/predictor.common.toml"]
-design = "design.json"
+design = "build/fallback_source/design.json"
 patience = 4
 
-# Revision A's final database, the start of the ECO
-[vars]
-a_final = "build/predictor/final.odb"
-
 [files]
-synth = "build/predictor_b/synth.v"
-odb = "build/predictor_b/final.odb"
-gds = "build/predictor_b/final.gds"
+synth = "build/predictor_fallback/synth.v"
+odb = "build/predictor_b_fallback/final.odb"
+gds = "build/predictor_b_fallback/final.gds"
 
-# The ECO moves only the resolve pins and rebuffers their nets.
+# Release 1.2 changes metal and vias only, on release 1.1's layout of B.
+# What B keeps of A is counted by the project's disturbed-cell check.
 [frozen]
-start = "$a_final"
-keep = ["logic", "clock_tree", "outline", "pins"]
-except = [
-    "resolve_ready",    # moved to the south edge with the bus, and rebuffered to its pin
-    "resolve_valid",    # moved to the south edge with the bus
-    "resolve_data*",    # moved to the east half of the south edge, bit 0 at the west end
-]
-reason = "revision B moves the resolve bus from the west edge to the east half of the south edge"
+start = "build/predictor_b/final.odb"
+keep = ["base_layers", "clock_tree", "outline", "pins", "pin_order", "ports"]
+reason = "the perceptron-only fallback of release 1.2 is made from placed spare cells, by wiring alone"
 
 [[mode]]
 name = "func"
