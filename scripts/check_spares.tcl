@@ -32,6 +32,43 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 puts "check_spares: reading $::env(DB)"
 
+# Read the list of used spares
+# Each line names a spare that a metal fix took and its function. Blank lines
+# and lines starting with # are skipped, and any other line without both
+# fields fails the used item.
+set used_list ""
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+    set used_list $::env(USED_SPARES)
+}
+set named {}
+set twice {}
+set unread {}
+if {$used_list ne ""} {
+    if {![file isfile $used_list] || [catch {open $used_list} handle]} {
+        report_item used 0 "cannot read $used_list"
+        finish
+    }
+    set number 0
+    foreach line [split [read $handle] \n] {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+(\S.*)$} $line -> name function]} {
+            lappend unread "line $number"
+            continue
+        }
+        if {[dict exists $named $name]} {
+            lappend twice $name
+            continue
+        }
+        dict set named $name $function
+    }
+    close $handle
+    puts "check_spares: reading $used_list, [dict size $named] spares named"
+}
+
 # Find the spares and their groups
 set expected {}
 foreach {type master} $spare_types {
@@ -79,23 +116,61 @@ if {![dict size $groups]} {
 }
 
 # Check that each spare is fixed, and each but the flop is dont_touch
+# A used spare must stay FIRM, but may have lost dont_touch, because the
+# mark has to be cleared before a tool can connect the cell.
 set loose {}
 foreach inst $spares {
     set flop [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
-    if {![$inst isFixed] || (!$flop && ![$inst isDoNotTouch])} {
+    if {[dict exists $named [$inst getName]]} {
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            lappend loose "[$inst getName] ([$inst getPlacementStatus])"
+        }
+    } elseif {![$inst isFixed] || (!$flop && ![$inst isDoNotTouch])} {
         lappend loose [$inst getName]
     }
 }
 report_item fixed [expr {![llength $loose]}] \
-    "[llength $loose] spares not fixed or not dont_touch [join [lrange $loose 0 4] {, }]"
+    "[llength $loose] spares not fixed or not dont_touch[expr {$used_list ne "" ? ", or used and not FIRM" : ""}] [join [lrange $loose 0 4] {, }]"
 
 # Check that every input is tied and every output drives nothing
+# The inputs of a used spare may be on any net, but not on none.
 proc is_tie {inst} {
     return [string match TIE* [[$inst getMaster] getName]]
 }
+
+# Tell whether a spare's output drives a load
+# A tie cell always drives its group's inputs, so only a port or an input of
+# a cell other than a spare counts for it.
+proc drives_load {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal] &&
+                !([is_tie $inst] && [string match ${::spare_prefix}_* [[$other getInst] getName]])} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 set untied {}
 set driving {}
 foreach inst $spares {
+    if {[dict exists $named [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        continue
+    }
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} {
             continue
@@ -110,7 +185,11 @@ foreach inst $spares {
             if {!$tied} {
                 lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
             }
-        } elseif {[$iterm isOutputSignal] && ![is_tie $inst] && $net ne "NULL"} {
+        } elseif {[$iterm isOutputSignal] && [is_tie $inst]} {
+            if {$used_list ne "" && [drives_load $inst]} {
+                lappend driving "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
             set loads [llength [$net getBTerms]]
             foreach other [$net getITerms] {
                 if {[$other isInputSignal]} {
@@ -127,6 +206,37 @@ report_item tied [expr {![llength $untied]}] \
     "[llength $untied] spare inputs not on a tie cell's net [join [lrange $untied 0 4] {, }]"
 report_item unused [expr {![llength $driving]}] \
     "[llength $driving] spare outputs drive a load [join [lrange $driving 0 4] {, }]"
+
+# Check the used spares against the database
+# Every name must be a spare of the database, named once, whose output
+# drives a load. Otherwise the list does not describe the database.
+if {$used_list ne ""} {
+    set missing {}
+    set foreign {}
+    set idle {}
+    set taken {}
+    dict for {name function} $named {
+        set inst [$block findInst $name]
+        if {![regexp "^${spare_prefix}_\\d+_(\\w+)\$" $name -> type] || ($type ne "tie" && ![dict exists $expected $type])} {
+            lappend foreign $name
+        } elseif {$inst eq "NULL"} {
+            lappend missing $name
+        } elseif {![drives_load $inst]} {
+            lappend idle $name
+        } else {
+            lappend taken "$name ($function)"
+        }
+    }
+    set faults {}
+    foreach {found text} [list $missing "missing from the database" $twice "named twice" $foreign "no spare" \
+                              $idle "still unused" $unread "unread"] {
+        if {[llength $found]} {
+            lappend faults "[llength $found] $text ([join [lrange $found 0 4] {, }])"
+        }
+    }
+    report_item used [expr {![llength $faults]}] \
+        "[dict size $named] named in $used_list, [llength $taken] used[expr {[llength $faults] ? ", [join $faults {, }]" : ""}][expr {[llength $taken] ? ": [join $taken {, }]" : ""}]"
+}
 
 # Check that no spare is in a blockage or on a macro
 set boxes {}
@@ -155,7 +265,9 @@ report_item outside [expr {![llength $misplaced]}] \
 # Measure the reach of each type over the standard-cell area
 # The area is sampled every 2 um along every fourth row, leaving out rows'
 # parts under a hard blockage. The distance is Manhattan, from the point to
-# the centre of the nearest spare of the type.
+# the centre of the nearest spare of the type. With a list of used spares,
+# only the spares left unused count, and their reach is reported but not
+# judged, because each used spare leaves a gap in the grid.
 set hard {}
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
@@ -163,11 +275,18 @@ foreach blockage [$block getBlockages] {
     }
 }
 set positions {}
+set left 0
+set gone 0
 foreach inst $spares {
     regexp "^${spare_prefix}_\\d+_(\\w+)\$" [$inst getName] -> type
     if {$type eq "tie"} {
         continue
     }
+    if {$used_list ne "" && ([dict exists $named [$inst getName]] || [drives_load $inst])} {
+        incr gone
+        continue
+    }
+    incr left
     set box [$inst getBBox]
     dict lappend positions $type [list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]]
 }
@@ -219,6 +338,18 @@ foreach entry $rows {
 }
 if {!$samples} {
     report_item reach 0 "no standard-cell rows to sample"
+} elseif {$used_list ne ""} {
+    report_item reach 1 [format "%d points, %d spares left unused and %d used, the worst point of each type below, not judged" \
+        $samples $left $gone]
+    foreach type [dict keys $expected] {
+        lassign [dict get $worst $type] excess nearest limit x y
+        if {![dict exists $positions $type]} {
+            puts [format "check_spares: reach    %-5s no unused spare left" $type]
+        } else {
+            puts [format "check_spares: reach    %-5s %.1f um at (%.1f, %.1f) against %.1f um, %.1f um %s" \
+                $type $nearest $x $y $limit [expr {abs($excess)}] [expr {$excess > 0 ? "beyond" : "to spare"}]]
+        }
+    }
 } else {
     set far {}
     set margin 1e9
@@ -235,7 +366,10 @@ if {!$samples} {
 }
 
 # Compare with the placed database
-# No stage after placement may move, resize or remove a spare.
+# No stage after placement may move, resize or remove a spare, used or not.
+if {$used_list ne "" && ![info exists ::env(PLACED_DB)]} {
+    report_item frozen 0 "no placed database to hold the used spares to"
+}
 if {[info exists ::env(PLACED_DB)]} {
     set placed {}
     foreach inst $spares {

@@ -214,15 +214,59 @@ if {$corner eq [lindex $::env(VIEW_CORNERS) 0]} {
     write_abstract_lef -bloat_occupied_layers $folder/$design_name.lef
     puts "views: $folder/$design_name.lef"
 
+    # Read the functions of the used spares
+    set functions {}
+    if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+        set handle [open $::env(USED_SPARES)]
+        foreach line [split [read $handle] \n] {
+            set line [string trim $line]
+            if {$line eq "" || [string index $line 0] eq "#"} {
+                continue
+            }
+            if {![regexp {^(\S+)\s+(\S.*)$} $line -> name function]} {
+                error "views: no function in the line '$line' of $::env(USED_SPARES)"
+            }
+            dict set functions $name $function
+        }
+        close $handle
+    }
+
     # Write the spare cell list
+    # A spare is used when its output drives a load. The tie cell always
+    # drives its group's inputs, so only a port or an input of a cell other
+    # than a spare counts for it. A function with a comma or a quote is quoted.
     set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
     set handle [open $folder/spares.csv w]
-    puts $handle "instance,master,x_um,y_um,orientation"
+    puts $handle "instance,master,x_um,y_um,orientation,use,function"
+    set used 0
     foreach inst [spare_instances] {
+        set tie [expr {[[$inst getMaster] getName] eq $spare_tie}]
+        set use unused
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+                continue
+            }
+            if {[llength [$net getBTerms]]} {
+                set use used
+            }
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal] && !($tie && [string match ${spare_prefix}_* [[$other getInst] getName]])} {
+                    set use used
+                }
+            }
+        }
+        if {$use eq "used"} {
+            incr used
+        }
+        set function [expr {[dict exists $functions [$inst getName]] ? [dict get $functions [$inst getName]] : ""}]
+        if {[regexp {[,"]} $function]} {
+            set function "\"[string map {\" \"\"} $function]\""
+        }
         lassign [$inst getLocation] x y
-        puts $handle [format "%s,%s,%.3f,%.3f,%s" [$inst getName] [[$inst getMaster] getName] \
-            [expr {$x / $dbu}] [expr {$y / $dbu}] [$inst getOrient]]
+        puts $handle [format "%s,%s,%.3f,%.3f,%s,%s,%s" [$inst getName] [[$inst getMaster] getName] \
+            [expr {$x / $dbu}] [expr {$y / $dbu}] [$inst getOrient] $use $function]
     }
     close $handle
-    puts "views: $folder/spares.csv, [llength [spare_instances]] spare cells"
+    puts "views: $folder/spares.csv, [llength [spare_instances]] spare cells, $used used"
 }
