@@ -499,3 +499,112 @@ U14).
      - None: the limits stay as they are. The drop passes at the higher
        power, and the integration notes give both figures.
      - ``ir`` in the sign-off; run signoff-11-a
+
+Release 1.2 change
+------------------
+
+Release 1.2 changes the function in metal only (the perceptron-only
+fallback, see the specification). Before it was drawn, its plan (the
+logic, the spares chosen and the nets reconnected) was given to one
+reviewer with no part in it, who worked cases at the sweep, at each reset,
+during a settings update, in scan shift and capture, and in timing at both
+corners. The reviewer evaluated every slot's cone of the released netlist
+against the old and the new rule, with the plan's connections spliced in,
+and found the logic right. The faults it found are C1 to C5. E1 to E4 come
+from a reading of release 1.1 as the chip team reads it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan drove the decoded setting from a NOR2x1 to the eight slot
+       gates, which lie in nine groups on a 32 um grid: at least 139 um of
+       wire and 28 fF, about 400 ps of rise time at SS against the 320 ps
+       limit. The stage stopped only on setup and hold.
+     - high
+     - A BUFx4 spare beside the NOR2 drives the eight gates. The ECO stops
+       before routing, and the sign-off after it, on any pin over the
+       slew or capacitance limit.
+     - ``electrical`` in the sign-off; the edit stage's own count;
+       runs fallback-12-a and fallback-12-b
+   * - C2
+     - The spares and their tie nets are dont_touch, and the database
+       refuses a connection change on either.
+     - medium
+     - The ECO clears the mark on each spare it uses and on that spare's
+       tie net, and sets both again after the edit.
+     - ``check-spares-final`` and ``check-spares-b`` with the ECO's list
+   * - C3
+     - The plan took the sign of slots 4 to 6 from the sign registers'
+       QN pins (SDFHx1), which also launch the confidence paths of those
+       slots, and checked only the ``response_taken`` pins. The extra
+       load slows those paths by 5 to 28 ps.
+     - medium
+     - The sign comes from a buffered copy wherever one exists
+       (``net14419`` to ``net14426`` on A), and the stage reports all
+       sixteen response D pins before and after.
+     - the endpoint reports of runs fallback-12-a and fallback-12-b
+   * - C4
+     - Nothing in the plan proved the edited netlist against the new RTL:
+       two sign copies with neighbouring names could be swapped unseen.
+     - medium
+     - ``equiv`` compares each revision's ECO netlist with the new RTL as
+       synthesized, and ``rtl`` with the RTL. Release 1.1's layout fails
+       ``equiv`` against the new RTL on exactly the eight
+       ``response_taken`` registers.
+     - ``equiv``, ``rtl`` and ``gatesim`` in the sign-off of both
+       revisions
+   * - C5
+     - Scan capture sees the new function: with CONTROL 0x01, a sum of +5
+       and THRESHOLD 20, ``response_taken[0]`` captures 1 where 1.1
+       captured 0.
+     - low
+     - None needed in the block: capture is functional mode with
+       ``scan_enable`` 0, which ``equiv`` proves, and the project keeps no
+       capture patterns. A chip team that holds 1.1 patterns must
+       regenerate them; the integration notes say so.
+     - ``equiv``; integration notes, ECO section
+   * - E1
+     - The README said that release 1.1 is tagged ``v1.1`` and 1.0 stays
+       buildable from its tag, but tags do not land with the repository:
+       ``git checkout v1.1`` fails.
+     - low
+     - The README's release table gives each release's commit and the
+       rebuild as ``git checkout COMMIT && make signoff``, and claims no
+       tag.
+     - README
+   * - E2
+     - The flow's stages read the kit's clock-gate Liberty, so shift mode
+       times the gated registers as untimed, and the post-route ECO stages
+       read the SPEF without ``-corner``.
+     - medium
+     - The metal-only ECO reads the mended clock-gate Liberty and the
+       SPEF for each corner, as the sign-off does. The older stages are
+       kept as they are, because they rebuild release 1.1's layout, and
+       stay listed in the README.
+     - runs fallback-12-a and fallback-12-b (their logs name the mended
+       Liberty); README
+   * - E3
+     - The worst setup paths run with 36 to 78 ps of skew against them,
+       from clones of the read and landing gates on other branches than
+       the sum gate clones (runs/paths-1.1.rst).
+     - low
+     - None in 1.2, since the clock tree is frozen. It stays in the
+       README as the lever for a faster grade.
+     - README
+   * - E4
+     - Hold keeps 6.5 ps (A) and 7.9 ps (B) with no post-route hold
+       repair, and a metal-only change can mend hold only with spare
+       buffers.
+     - medium
+     - The ECO times its new paths for hold at FF on placement estimates
+       before it routes them, and stops on a miss. The new logic lies on
+       the fallback branch, whose shortest paths already run through the
+       fallback gates.
+     - the edit stage's endpoint report; ``slack`` in the sign-off

@@ -303,8 +303,13 @@ The tables are read in their state after every training that is
   \|*y(s)*\| > THRESHOLD. Then the slot is taken when *y(s)* >= 0.
 * Otherwise the chooser counter of byte *s* (at the chooser index's row
   and select) picks gshare when it is 2 or 3, and local when it is 0 or 1.
-  If the picked component is disabled in CONTROL the other one is used, and
-  if both are disabled the slot is not taken.
+  If the picked component is disabled in CONTROL the other one is used.
+* If both are disabled and CONTROL.perceptron is 1, a slot that is not
+  confident is taken when *y(s)* >= 0, as a confident one is, so the
+  perceptron's own prediction of a weak branch is seen at the port. If all
+  three are disabled the slot is not taken. Releases before 1.2 answer a
+  slot that is not confident as not taken whenever gshare and local are
+  both disabled.
 * The gshare direction is the gshare counter of byte *s* (at its row and
   select) being 2 or 3. The local direction is local counter bank *s*,
   entry *h*, being 2 or 3, where *h* is byte *s* of the local-history row.

@@ -454,7 +454,9 @@ of ten spares and a tie cell, named ``spare_NN_TYPE`` with the tie cell
 
 RVT is the logic's default, and a fix in metal cannot change a cell's
 threshold voltage. Every input of a group is tied low by its tie cell, and
-no output drives anything. The spare flop's clock is tied low, so it has no
+no output drives anything, until a fix uses the spare. The fix then lists
+the spares it used, and the spare check allows exactly those (release
+1.2, below). The spare flop's clock is tied low, so it has no
 clock tree and stays outside the scan chains.
 
 The groups sit on a staggered grid, which brings every point of the
@@ -753,7 +755,66 @@ beside it.
    * - ``signoff-b``
      - ``signoff run signoff/predictor_b.toml --record``
 
-signoff/predictor_b.toml freezes logic, the clock tree, the outline and
-the pins against A's final database, with the resolve pins excepted, and
-reads B's port budgets from signoff/predictor_b.limits.toml ahead of A's
-limits.
+Release 1.1's signoff/predictor_b.toml froze logic, the clock tree, the
+outline and the pins against A's final database, with the resolve pins
+excepted. From release 1.2 it judges B's changed database against B's own
+release 1.1 layout (see below), and what B keeps of A is counted by the
+project's disturbed-cell check against A's database of the same release.
+It reads B's port budgets from signoff/predictor_b.limits.toml ahead of
+A's limits.
+
+Release 1.2 change
+------------------
+
+Release 1.2 changes one rule of the prediction after the base layers of
+both revisions are made. With CONTROL.perceptron 1 and CONTROL.gshare and
+CONTROL.local both 0, a slot that the perceptron is not confident about is
+taken when its sum is at least zero, where release 1.1 answered it not
+taken (interface specification, Prediction). Nothing else changes: the
+confidence, training, the metadata, the counters and every port.
+
+In the RTL the select stage takes the perceptron's sign in every slot when
+it is the only component enabled and the sweep is over:
+
+.. code-block:: systemverilog
+
+   assign perceptron_only = perceptron_enable & ~gshare_enable & ~local_enable & ~select_sweep;
+   assign decided = confident | {8{perceptron_only}};
+   assign taken = (decided & perceptron_taken) | (~decided & fallback_taken);
+
+The RTL and testbench of release 1.1 stay in ``rtl/`` and ``tb/``, because
+make rebuilds the released layouts from them. The change is the patch
+``eco/fallback.patch``, which make applies to a copy in
+``build/fallback_source``, and the sign-off reads that copy.
+
+The layout is changed in metal and vias only, from spare cells, on
+release 1.1's final layout of each revision. No cell is added, removed,
+moved or resized. In the netlist each slot's mux chooses between the sign
+and a fallback direction, which reaches it from one fallback gate per slot
+(the cell that reads both component directions of the slot). The change
+widens that fallback rather than the mux:
+
+* *alone* = perceptron_enable & ~gshare_enable & ~local_enable &
+  ~select_sweep, decoded from a NAND2 and a NOR2 spare and driven to the
+  slots by a BUFx4 spare. The perceptron and sweep term is the existing
+  gate of the confidence, copied by a BUFx4 spare beside it.
+* For each slot, a NAND2 spare forms ~(*alone* & sign), and an AO22 spare,
+  its second pair on the tie net, ANDs it with the fallback gate's
+  inverted output, in place of that output at its one load.
+
+With *alone* at 1 both fallback components are off, so the old fallback
+is 0 and the slot follows its sign whether confident or not. The fallback
+arrives early, 286 ps or more ahead of the clock at SS on A, so the new
+gates stay off the paths that carry the confidence, which limit the select
+stage. The ECO finds every object by query (registers by their RTL names,
+the fallback gates by the two metadata bits they read, the spares nearest
+each gate), so it runs unchanged on both revisions, and writes the spares
+it used with their function. The integration notes list them.
+
+Each revision's ECO starts from release 1.1's final layout of that
+revision, which make rebuilds from the committed flow. The checksums of
+its final DEF, whole and its COMPONENTS section, are kept in
+``eco/base.sha256``, and the flow stops before the ECO if a rebuild gives
+other ones. Committing the released databases was ruled out, because the
+repository holds no routed database or GDS.
+
