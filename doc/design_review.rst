@@ -528,9 +528,11 @@ from a reading of release 1.1 as the chip team reads it.
        wire and 28 fF, about 400 ps of rise time at SS against the 320 ps
        limit. The stage stopped only on setup and hold.
      - high
-     - A BUFx4 spare beside the NOR2 drives the eight gates. The ECO stops
-       before routing, and the sign-off after it, on any pin over the
-       slew or capacitance limit.
+     - Every signal that travels far reaches the slot spares through
+       BUFx4 spares, one beside the nearest pin of its net and one at the
+       centre of each cluster of loads. The ECO stops on any new pin over
+       the slew or capacitance limit before routing, on estimates of the
+       changed nets, and after routing, on their extraction.
      - ``electrical`` in the sign-off; the edit stage's own count;
        runs fallback-12-a and fallback-12-b
    * - C2
@@ -547,7 +549,8 @@ from a reading of release 1.1 as the chip team reads it.
        load slows those paths by 5 to 28 ps.
      - medium
      - The sign comes from a buffered copy wherever one exists
-       (``net14419`` to ``net14426`` on A), and the stage reports all
+       (``net14419`` to ``net14426`` on A), through a BUFx4 spare beside
+       its nearest pin where it travels far, and the stage reports all
        sixteen response D pins before and after.
      - the endpoint reports of runs fallback-12-a and fallback-12-b
    * - C4

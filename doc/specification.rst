@@ -794,19 +794,23 @@ and a fallback direction, which reaches it from one fallback gate per slot
 (the cell that reads both component directions of the slot). The change
 widens that fallback rather than the mux:
 
-* *alone* = perceptron_enable & ~gshare_enable & ~local_enable &
-  ~select_sweep, decoded from a NAND2 and a NOR2 spare and driven to the
-  slots by a BUFx4 spare. The perceptron and sweep term is the existing
-  gate of the confidence, copied by a BUFx4 spare beside it.
+* *alone* = perceptron_enable & ~gshare_enable & ~local_enable, decoded
+  from a NAND2 and a NOR2 spare beside the three enable registers.
+* *idle* = ~perceptron_enable | select_sweep, the existing gate of the
+  confidence.
 * For each slot, a NAND2 spare forms ~(*alone* & sign), and an AO22 spare,
-  its second pair on the tie net, ANDs it with the fallback gate's
-  inverted output, in place of that output at its one load.
+  both pairs of which take the fallback gate's inverted output, forms
+  ~fallback & (~(*alone* & sign) | *idle*). It takes the place of that
+  output at its one load.
+* A signal that travels far reaches these spares through BUFx4 spares: one
+  beside the nearest pin of the signal's net, so that the net's own loads
+  see only a short stub, and one at the centre of each cluster of loads.
 
-With *alone* at 1 both fallback components are off, so the old fallback
-is 0 and the slot follows its sign whether confident or not. The fallback
-arrives early, 286 ps or more ahead of the clock at SS on A, so the new
-gates stay off the paths that carry the confidence, which limit the select
-stage. The ECO finds every object by query (registers by their RTL names,
+With *alone* at 1 and *idle* at 0 both fallback components are off, so
+the old fallback is 0 and the slot follows its sign whether confident or
+not. The fallback arrives early, with 286 ps or more of setup slack at SS
+on release 1.1's layout of A, so the new gates stay off the paths that
+carry the confidence and the sign, which limit the select stage. The ECO finds every object by query (registers by their RTL names,
 the fallback gates by the two metadata bits they read, the spares nearest
 each gate), so it runs unchanged on both revisions, and writes the spares
 it used with their function. The integration notes list them.
