@@ -91,12 +91,12 @@ paths-b: $(SHIP_B)/final.odb
 	$(call report_paths,$(SHIP_B),$(SHIP_LOG_B),$(SETUP_B),final_b)
 
 # Own checks against revision A
-# The disturbed count is taken against A's database of the same release. It covers the share of changed instances, added flops,
-# clock cells, macros and flop moves. The clock, scan, reset and threshold
-# voltage checks run unchanged on B's database. Their faulted inputs are
-# exercised by the checks of revision A, since none of the scripts changed
-# for B.
-check-disturbed-b: $(SHIP_B)/final.odb
+# The disturbed count is taken against A's database of the same release.
+# It covers the share of changed instances, added flops, clock cells, macros
+# and flop moves. The clock, scan, reset and threshold voltage checks run
+# unchanged on B's database. Their faulted inputs are exercised by the
+# checks of revision A, since none of the scripts changed for B.
+check-disturbed-b: $(SHIP_B)/final.odb $(SHIP)/final.odb
 	BASE_DB=$(SHIP)/final.odb ECO_DB=$< $(OPENROAD) scripts/disturbed.tcl > $(SHIP_LOG_B)/disturbed.log 2>&1 \
 		|| { cat $(SHIP_LOG_B)/disturbed.log; exit 1; }
 	grep "^disturbed:" $(SHIP_LOG_B)/disturbed.log
