@@ -126,7 +126,7 @@ fallback-b: $(SHIP_B)/final.gds
 check-base: $(SHIP)/base.ok
 	@mkdir -p $(SHIP_LOG)
 	python3 tests/cases/base_fault.py $(BUILD)/final.def $(SHIP)/base_fault.def > $(SHIP_LOG)/base_fault_copy.log
-	! { $(call check_base,$(SHIP)/base_fault.def,A); } > $(SHIP_LOG)/base_fault.log 2>&1
+	! ( $(call check_base,$(SHIP)/base_fault.def,A) ) > $(SHIP_LOG)/base_fault.log 2>&1
 	grep -q "COMPONENTS of $(SHIP)/base_fault.def .* differ from release 1.1's revision A" $(SHIP_LOG)/base_fault.log
 	@echo "check-base: a copy of the released DEF with one cell moved stops the flow"
 

@@ -16,7 +16,7 @@ with open(source) as infile, open(target, "w") as outfile:
         elif in_components and moved is None:
             match = re.match(r"(\s*- (\S+) \S+ .*\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \).*)", line, re.S)
             if match and "TAP" not in line and "fakeregfile" not in line:
-                line = f"{match.group(1)}{int(match.group(4)) + 54} {match.group(5)}{match.group(6)}"
+                line = f"{match.group(1)}{int(match.group(3)) + 54} {match.group(4)}{match.group(5)}"
                 moved = match.group(2)
         outfile.write(line)
 if moved is None:
