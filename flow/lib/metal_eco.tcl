@@ -518,24 +518,57 @@ proc add_changed_nets {file} {
     close $handle
 }
 
-# Held nets that the router left in violation with a changed net
-proc held_conflicts {drc_report} {
-    set block [ord::get_db_block]
-    set handle [open $drc_report]
-    set nets {}
+# Nets of each violation in a router's or checker's report
+proc violation_nets {report} {
+    set handle [open $report]
+    set violations {}
     foreach line [split [read $handle] \n] {
-        if {![regexp {^\s*srcs:} $line]} {
-            continue
-        }
-        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-                dict set nets $name 1
-            }
+        if {[regexp {^\s*srcs:} $line]} {
+            lappend violations [lmap {match name} [regexp -all -inline {net:(\S+)} $line] {set name}]
         }
     }
     close $handle
-    return [dict keys $nets]
+    return $violations
+}
+
+# Unchanged signal nets in violation with a changed net, and the count of
+# violations among changed nets alone
+proc held_conflicts {report} {
+    set block [ord::get_db_block]
+    set held {}
+    set own 0
+    foreach nets [violation_nets $report] {
+        set changed [lmap name $nets {expr {[dict exists $::eco_changed_nets $name] ? $name : [continue]}}]
+        if {![llength $changed]} {
+            continue
+        }
+        set others 0
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![dict exists $::eco_changed_nets $name] && [$net getSigType] ni {POWER GROUND}} {
+                dict set held $name 1
+                incr others
+            }
+        }
+        if {!$others} {
+            incr own
+        }
+    }
+    return [list [dict keys $held] $own]
+}
+
+# Hand the held nets in conflict back to the edit, or stop
+proc hand_back_conflicts {report folder stage} {
+    lassign [held_conflicts $report] held own
+    if {$own} {
+        error "$stage: $own violations among the changed nets alone in $report"
+    }
+    if {[llength $held]} {
+        set handle [open $folder/eco_conflicts.txt w]
+        puts $handle [join $held \n]
+        close $handle
+        error "$stage: violations against [llength $held] held nets: [join $held {, }]"
+    }
 }
 
 # Pins over the slew or capacitance limit

@@ -26,14 +26,11 @@ detailed_route -output_drc $drc_report -droute_end_iter $eco_route_iterations -v
 # A held net is a fixed obstacle here, so a violation against one stays. The
 # edit is then made again with that net among the changed ones.
 file delete $folder/eco_conflicts.txt
+foreach name [split [string trim [read [open $folder/eco_nets.txt]]] \n] {
+    dict set ::eco_changed_nets $name 1
+}
 if {[file exists $drc_report] && [file size $drc_report] > 0} {
-    set conflicts [held_conflicts $drc_report]
-    if {[llength $conflicts]} {
-        set handle [open $folder/eco_conflicts.txt w]
-        puts $handle [join $conflicts \n]
-        close $handle
-    }
-    error "$stage: violations left, [llength $conflicts] of them against held nets: [join $conflicts {, }]"
+    hand_back_conflicts $drc_report $folder $stage
 }
 
 # Write the new wires
