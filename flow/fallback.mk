@@ -64,12 +64,14 @@ $(SHIP_B)/base.ok: $(BUILD_B)/final.odb $(BASE_SUMS)
 # The ECO
 # The edit stage makes the change from spares, times the new paths on
 # placement estimates and writes a scratch layout in which every other net
-# is fixed. The route stage routes the changed nets there, and the final
-# stage copies the new wires onto the edited database and checks them
-# against every other wire. A held net in violation with a changed one, in
-# either stage, is handed back and routed again with them, for a few
-# rounds.
+# is fixed. The route stage routes the changed nets there. A held net that
+# blocks them is handed back and routed again with them, for a few rounds.
+# The final stage copies the new wires onto the edited database, and the
+# router's checker then lists every violation that involves a changed net,
+# because the router does not hold new wires to the corner spacing rule
+# against held shapes.
 ECO_STAGES := flow/scripts/metal_eco_edit.tcl flow/scripts/metal_eco_route.tcl flow/scripts/metal_eco_final.tcl \
+	flow/scripts/metal_eco_check.tcl \
 	flow/lib/metal_eco.tcl flow/lib/icg_liberty.tcl flow/lib/spares.tcl flow/predictor/fallback.tcl $(LIBRARY) $(REPORTS)
 ECO_ROUNDS := 6
 
@@ -85,21 +87,19 @@ define run_metal_eco
 		grep "^fallback:\|^timing:" $(1)/logs/eco_edit_$$round.log; \
 		if $(OPENROAD) flow/scripts/metal_eco_route.tcl > $(1)/logs/eco_route_$$round.log 2>&1; then \
 			grep "^fallback:" $(1)/logs/eco_route_$$round.log; \
-			if $(OPENROAD) flow/scripts/metal_eco_final.tcl > $(1)/logs/eco_final_$$round.log 2>&1; then \
-				cp $(1)/logs/eco_final_$$round.log $(1)/logs/eco_final.log; \
-				touch $(1)/eco_done; \
-				break; \
-			fi; \
-			stage_log=$(1)/logs/eco_final_$$round.log; \
-		else \
-			stage_log=$(1)/logs/eco_route_$$round.log; \
+			$(OPENROAD) flow/scripts/metal_eco_final.tcl > $(1)/logs/eco_final.log 2>&1 || { tail -20 $(1)/logs/eco_final.log; exit 1; }; \
+			touch $(1)/eco_done; \
+			break; \
 		fi; \
-		test -s $(1)/eco_conflicts.txt || { tail -20 $$stage_log; exit 1; }; \
+		test -s $(1)/eco_conflicts.txt || { tail -20 $(1)/logs/eco_route_$$round.log; exit 1; }; \
 		echo "fallback: round $$round left violations against `tr '\n' ' ' < $(1)/eco_conflicts.txt`, which are routed again"; \
 		cat $(1)/eco_conflicts.txt >> $(1)/eco_extra_nets.txt; \
 	done; \
 	test -f $(1)/eco_done || { echo "fallback: no clean route in $(ECO_ROUNDS) rounds"; exit 1; }
 	@grep "^fallback:\|^timing:\|^endpoints:\|^slew:\|^check:" $(1)/logs/eco_final.log
+	FLOW_SETUP=$(3) FLOW_BUILD=$(1) ECO_NAME=fallback $(OPENROAD) flow/scripts/metal_eco_check.tcl > $(1)/logs/eco_check.log 2>&1 \
+		|| { tail -20 $(1)/logs/eco_check.log; exit 1; }
+	@grep "^fallback:" $(1)/logs/eco_check.log
 endef
 
 $(SHIP)/eco.hash: $(SHIP)/base.ok FORCE

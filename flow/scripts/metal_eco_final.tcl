@@ -40,16 +40,6 @@ if {[llength $unrouted]} {
 check_placement -verbose
 check_supply {VDD VSS}
 
-# Check the new wires against every other wire
-# The router keeps clear of the held nets but does not hold them to the
-# corner spacing rule, so the checker runs on the whole block, and a held
-# net in violation with a changed one goes back to the edit.
-set drc_report [report_file ${stage}_final drc]
-file delete $folder/eco_conflicts.txt
-drt::check_drc -output_file $drc_report
-hand_back_conflicts $drc_report $folder $stage
-puts "$stage: no violation involves a changed net"
-
 # Write the final views
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
