@@ -192,8 +192,9 @@ and any redistribution layer, belongs to the chip and adds to it.
 Views
 -----
 
-``make views`` writes revision A's views into ``build/predictor/views``,
-and ``make views-b`` writes revision B's into ``build/predictor_b/views``:
+``make views`` writes revision A's views into
+``build/predictor_fallback/views``, and ``make views-b`` writes revision
+B's into ``build/predictor_b_fallback/views``:
 the GDS, an abstract LEF, a Liberty timing model for each corner (slow,
 fast and typical), the netlist, the SPEF, the constraints of both modes as
 ``func.sdc`` and ``shift.sdc`` (B's functional file holds B's budgets), and
@@ -278,9 +279,10 @@ Spare cells
 -----------
 
 Each revision's views hold ``spares.csv``, the block's spare cells with
-their instance name, master, the lower-left corner of each in um and its
-orientation. The specification gives the mix, the pitch and the naming.
-Revision B keeps A's spares in place, so both lists are the same.
+their instance name, master, the lower-left corner of each in um, its
+orientation, whether it is used and, for a used one, its function. The
+specification gives the mix, the pitch and the naming. Revision B keeps
+A's spares in place.
 
 To make a metal-only fix, pick the spares of the type you need nearest the
 logic to change, from the list. In the netlist, disconnect each input you
@@ -294,6 +296,60 @@ clock pin is tied low; for a register stage, connect its CLK to a leaf of
 the ``core_clk`` tree near it, whose skew the fix must then meet. Every
 spare but the flop is dont_touch in the database, so clear that mark on
 the cells you use before a tool edits them.
+
+Release 1.2 change
+------------------
+
+Release 1.2 changes one rule of the prediction, in metal and vias only, on
+release 1.1's layout of each revision. With CONTROL.perceptron 1 and
+CONTROL.gshare and CONTROL.local both 0, a slot that the perceptron is not
+confident about is now taken when its sum is at least zero (interface
+specification, Prediction). No port is added, removed or moved, and every
+port's timing comes from the same flops as in 1.1. Only the value of
+``response_taken`` changes, and only in that setting. The views of
+release 1.2 are written again from the changed databases, so use them in
+place of 1.1's. If you hold scan capture patterns made on release 1.1,
+make them again, since the response flops capture the new function.
+
+The change uses spare cells that were already placed. No cell is added,
+removed, moved or resized, the fill is the same, and the clock tree is
+untouched. ``spares.csv`` in each revision's views marks the spares used,
+with their function, and ``build/predictor_fallback/spares_used.txt``
+(``build/predictor_b_fallback`` for B) lists them as the ECO wrote them.
+
+Both revisions use the same 29 spares, because the ECO finds them by
+query and B moved no cell in this logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Spares
+     - Function
+   * - ``spare_01_nand2``, ``spare_01_nor2``
+     - gshare or local enabled, and the perceptron alone enabled, beside
+       the enable registers
+   * - ``spare_01_buf``, ``spare_58_buf``, ``spare_22_buf``
+     - the perceptron-only setting, buffered at its source and to the
+       slot spares
+   * - ``spare_07_buf``, ``spare_16_buf``, ``spare_26_buf``
+     - perceptron off or sweep (the existing gate of the confidence),
+       buffered at its source and to the slot spares
+   * - ``spare_NN_nand2`` of groups 21, 25, 22, 07, 26, 30, 17 and 20
+     - slots 0 to 7: the inverted AND of the perceptron-only setting and
+       the slot's sign
+   * - ``spare_NN_mux`` (AO22) of the same groups
+     - slots 0 to 7: the slot's new fallback direction, inverted, in place
+       of the fallback gate's output
+   * - ``spare_06_buf``, ``spare_21_buf``, ``spare_20_buf``,
+       ``spare_24_buf``, ``spare_25_buf``
+     - the sign of slots 1, 2, 4, 5 and 6, buffered beside its copy
+
+NETS_TEXT
+
+MASKS_TEXT
+
+TIMING_TEXT
 
 Estimates
 ---------

@@ -66,12 +66,10 @@ $(SHIP_B)/base.ok: $(BUILD_B)/final.odb $(BASE_SUMS)
 # placement estimates and writes a scratch layout in which every other net
 # is fixed. The route stage routes the changed nets there. A held net that
 # blocks them is handed back and routed again with them, for a few rounds.
-# The final stage copies the new wires onto the edited database, and the
-# router's checker then lists every violation that involves a changed net,
-# because the router does not hold new wires to the corner spacing rule
-# against held shapes.
+# The final stage copies the new wires onto the edited database. The router
+# does not hold the new wires to the corner spacing rule against held
+# shapes, which the sign-off's routing check then finds.
 ECO_STAGES := flow/scripts/metal_eco_edit.tcl flow/scripts/metal_eco_route.tcl flow/scripts/metal_eco_final.tcl \
-	flow/scripts/metal_eco_check.tcl \
 	flow/lib/metal_eco.tcl flow/lib/icg_liberty.tcl flow/lib/spares.tcl flow/predictor/fallback.tcl $(LIBRARY) $(REPORTS)
 ECO_ROUNDS := 6
 
@@ -97,9 +95,6 @@ define run_metal_eco
 	done; \
 	test -f $(1)/eco_done || { echo "fallback: no clean route in $(ECO_ROUNDS) rounds"; exit 1; }
 	@grep "^fallback:\|^timing:\|^endpoints:\|^slew:\|^check:" $(1)/logs/eco_final.log
-	FLOW_SETUP=$(3) FLOW_BUILD=$(1) ECO_NAME=fallback $(OPENROAD) flow/scripts/metal_eco_check.tcl > $(1)/logs/eco_check.log 2>&1 \
-		|| { tail -20 $(1)/logs/eco_check.log; exit 1; }
-	@grep "^fallback:" $(1)/logs/eco_check.log
 endef
 
 $(SHIP)/eco.hash: $(SHIP)/base.ok FORCE

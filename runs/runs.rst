@@ -223,7 +223,47 @@ Cell counts leave out taps, fill and decap.
      - 0
      - 50,185
      - 7,493
-
+   * - fallback-12-a1
+     - 10
+     - metal ECO, extracted
+     - -58.3
+     - see record
+     - +6.4
+     - 0
+     - not run
+     - 50,185
+     - 7,493
+   * - fallback-12-a2
+     - 10
+     - metal ECO, extracted
+     - -73.3
+     - see record
+     - +6.8
+     - 0
+     - not run
+     - 50,185
+     - 7,493
+   * - fallback-12-a3
+     - 10
+     - metal ECO, extracted
+     - +13.3
+     - 0
+     - +6.8
+     - 0
+     - not run
+     - 50,185
+     - 7,493
+   * - fallback-12-a4
+     - 10
+     - metal ECO, extracted
+     - +13.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 50,185
+     - 7,493
+RELEASE_ROWS
 Runs place-08-a and place-08-b were on the first complete RTL, place-08-e
 on the RTL with trainings issued back to back, and the place-10 runs on the
 final RTL. place-10-c (commit d4b036a) adds the scan chains stitched by
@@ -243,6 +283,12 @@ place-11-a to route-11-a are release 1.1's revision A: the same RTL,
 floorplan and grid, with 59 spare groups (649 cells, counted among the
 placed cells) fixed before global placement and the scan inputs freed
 until the stitch (runs/release-1.1.rst).
+
+fallback-12-a1 to a4 are four designs of release 1.2's metal-only change
+on release 1.1's revision A, on 4 threads; the cells and their places are
+release 1.1's. Their DRC column is the router's own count of the changed
+nets; a4's own sign-off drc found 13 corner spacing markers that the
+router had not held the new wires to (runs/release-1.2.rst).
 
 Records
 -------
@@ -270,3 +316,7 @@ Records
   signoff-11-a, eco-b-11-a and the release runs.
 * paths-1.1.rst: the worst setup and hold paths of each mode and revision,
   and what skew and SLVT would give on release 1.0's worst path.
+* release-1.2.rst: the perceptron-only fallback in metal only: the bench
+  on release 1.1's RTL, the rebuilt 1.1 layouts, four designs of the
+  change, the routing of the changed nets alone, the masks and the release
+  runs.

@@ -10,11 +10,14 @@ predictor under per-slot choosers. The block is built flat in ASAP7 for a
 1.071 ns core clock (933.7 MHz), with thirteen SRAM macros. It ships in two
 floorplan revisions from the same RTL: A with the resolve bus on the west
 edge, and B, made from A's routed database by an ECO, with the bus on the
-east half of the south edge.
+east half of the south edge. Release 1.2 changes one rule of the
+prediction on both revisions' released layouts, in metal only, from spare
+cells.
 
 ![Routed layout of revision A](runs/figures/routed.png)
 
-The spare cell groups are marked in magenta. Revision B, with the resolve
+Release 1.1's layout of A, which release 1.2 keeps but for its wiring; the
+spare cell groups are marked in magenta. Revision B, with the resolve
 pins on the east half of the south edge and their repeaters in the lane
 along it, is in
 [runs/figures/routed-b.png](runs/figures/routed-b.png).
@@ -25,131 +28,107 @@ review findings in [doc/design_review.rst](doc/design_review.rst) and the
 notes for chip integration in [doc/integration.rst](doc/integration.rst).
 The runs that gave the figures below are recorded in [runs/](runs/).
 
-## Release 1.1 and status
+## Releases
 
-Release 1.1 is commit 62ddc86, tagged `v1.1`. It adds 59 groups of spare
-cells for metal-only fixes, removes the unloaded placement buffers at
-their cause, and hands off constraints and timing models that a chip
-team's tools can read and that are compared with the block. The RTL and
-the locked limits are release 1.0's. Release 1.0 (commit 0458e70, tagged
-`v1.0`) stays buildable from its tag.
+A tag does not land with the repository, so each release is named by its
+commit. Rebuild one with `git checkout COMMIT && make signoff` on a clean
+checkout.
 
-Both revisions are **signed off** on 62ddc86:
+| Release | Commit | What it holds |
+|---|---|---|
+| 1.0 | 0458e70 | revision A and revision B by ECO, signed off |
+| 1.1 | 62ddc86 | 59 groups of spare cells, hand-off SDC written by the timer, timing models compared with the block |
+| 1.2 | RELEASE_COMMIT | perceptron-only fallback (interface specification, Prediction), made in metal only on 1.1's layouts of both revisions |
 
-* `make signoff NUM_THREADS=8`, one command on a clean checkout of
-  62ddc86 (run signoff-11-b, runs/release-1.1.rst), gave SIGNOFF PASS for
-  revision A (28 checks) and then for revision B (29 checks), with every
-own check passing and A's each failing on its faulted input, in 82
-minutes with `runs/signoff.csv` unchanged. Its
-  build folder held the stages of route-11-a and eco-b-11-a, whose inputs
-  equal 62ddc86's, so make reused them by content hash; those stages were
-  built on 8 threads from the same inputs (A through every stage, B by
-  `make eco-b` on A's new final database).
-* `signoff run --release` on the same checkout and build gave SIGNOFF
-  PASS for `signoff/predictor.toml` (29 checks) and for
-  `signoff/predictor_b.toml` (30 checks), the record of `runs/signoff.csv`
-  compared in both.
+## Release 1.2 and status
 
-Nothing stands in `signoff/pending`. The figures below come from runs
-route-11-a and eco-b-11-a as judged in signoff-11-a (A) and the sign-off
-of eco-b-11-a (B), whose figures stand in `runs/signoff.csv`.
+With CONTROL.perceptron 1 and CONTROL.gshare and CONTROL.local both 0, a
+slot that the perceptron is not confident about is now taken when its sum
+is at least zero. The RTL and bench change is the patch
+`eco/fallback.patch`, applied by make to a copy of release 1.1's `rtl/` and
+`tb/`, which stay as they are so that make rebuilds the released layouts.
+`make signoff` rebuilds both revisions' 1.1 layouts, stops if either
+differs from the released checksums in `eco/base.sha256`, and then makes
+the change from spare cells with no cell added, removed, moved or resized
+(runs/release-1.2.rst, doc/specification.rst, section Release 1.2 change).
 
-The RTL is frozen at commit f7deeae. From there on an RTL change needs a
-reason from a report, a review finding or a failing test, written in its
-commit message. The SRAM macros have typical-only timing views, so every
-timing and power figure that includes them is an estimate.
+SIGNOFF_SENTENCE
 
-| Target | Specification | Revision A (route-11-a) | Revision B (eco-b-11-a) |
+| Target | Specification | Revision A (fallback-12-A_RUN) | Revision B (fallback-12-B_RUN) |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5 % OCV, 32 ps uncertainty | 1.071 ns (933.7 MHz) | setup WNS +13.2 ps, both modes | setup WNS +11.9 ps, both modes |
-| Hold at SS and FF, 8 ps uncertainty | no violation | +6.5 ps (worst over both modes and corners) | +7.9 ps |
+| Core clock at SS 0.63 V 100 C, 5 % OCV, 32 ps uncertainty | 1.071 ns (933.7 MHz) | setup WNS A_SETUP ps | setup WNS B_SETUP ps |
+| Hold at SS and FF, 8 ps uncertainty | no violation | A_HOLD ps | B_HOLD ps |
 | Port budgets, from the mean clock arrival | request 429, response 450 (536 in B), resolve 482 (590 in B), ready 482 ps | met in the sign-off | met in the sign-off |
-| Placed cells | about 50,000 | 50,185 standard cells, 649 of them spares (taps, fill and decap left out), and 13 macros | 50,246 and 13 macros |
-| Starting utilization over the core less the keep-out | 48 % | 47.9 %, 48.3 % with the spares | as A |
+| Metal-only change on release 1.1's layout | no cell added, removed, moved or resized | `frozen` passes (base layers, clock tree, outline, pins, pin order, ports); A_MASKS | B_MASKS |
+| Spare cells used by the change | | 29 of 649, listed with their function in `spares.csv` | the same 29 |
+| Placed cells | about 50,000 | 50,185 standard cells, 649 of them spares (taps, fill and decap left out), and 13 macros, as release 1.1 | 50,246 and 13 macros, as release 1.1 |
+| Starting utilization over the core less the keep-out | 48 % | 47.9 %, 48.3 % with the spares (release 1.1's placement) | as A |
 | Outline, 3:2 with the long side north | | 187.11 x 124.74 um, ratio 1.500 | as A (frozen) |
 | North-east keep-out, a fifth wide and a third high, M1 to M4 blocked | | x 149.69 to 187.11, y 83.16 to 124.74 um | as A (frozen) |
-| Core skew at every corner | 80 ps | 60.1 ps at SS, 44.3 ps at FF, 49.7 ps at TT | 63.3 ps at SS, 48.1 ps at FF, 53.2 ps at TT |
-| Insertion delay at every corner | 350 ps | 330.5 ps at SS, 202.4 ps at FF, 248.4 ps at TT | 335.0 ps at SS, 206.8 ps at FF, 252.7 ps at TT |
-| SLVT share of cells | at most 25 % | 0 % (LVT 6.0 %, RVT 94.0 %) | 0 % (LVT 7.6 %, RVT 92.4 %) |
-| Static IR drop per rail | 2 % | 1.41 % on VDD, 1.37 % on VSS at 98.1 mW | 1.41 % on VDD, 1.38 % on VSS at 98.2 mW |
+| Core skew at every corner | 80 ps | A_SKEW | B_SKEW |
+| Insertion delay at every corner | 350 ps | A_INSERTION | B_INSERTION |
+| SLVT share of cells | at most 25 % | A_VT | B_VT |
+| Static IR drop per rail | 2 % | A_IR | B_IR |
 | Signals on M1 to M7, supply from M9 | | signals on M2 to M7 with M1 pin access, supply pins on M9 | as A |
-| Routing, DRC, LVS | clean | 0 router violations, `drc` and `lvs` pass | the same |
-| Scan: 8 chains, shift at 100 MHz | 7 on core_clk, 1 on ring_clk | 8 chains of 1,164 to 1,165 and 261 flops, shift passes on the final netlist | shift passes |
+| Routing, DRC, LVS | clean | A_ROUTING | B_ROUTING |
+| Scan: 8 chains, shift at 100 MHz | 7 on core_clk, 1 on ring_clk | shift passes through every chain on the final netlist | shift passes |
 | No control output unknown after reset | | passes on the final netlist (Icarus) | passes |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 281.3 ps at SS, 260.9 ps at FF | no pin over; worst slew 282.4 ps at SS, 264.9 ps at FF |
-| Spare cells, each type within reach | about 1 % of the cells; about 25 um, closer where fixes are likely | 59 groups, 649 cells (1.3 %); every type within 25 um, and 20 um over the index, queue, adder and select region, 1.3 um to spare | the same 649, unmoved |
-| Instances added, resized or moved by the ECO; frozen items | at most 4 %; no flop added, flops within 10 um | | 807 of 50,198 (1.61 %), no flop added or moved, no clock cell changed, spares unchanged, frozen check passes |
+| Instances added, resized or moved against A; frozen items | at most 4 %; no flop added, flops within 10 um | | B_DISTURBED |
 | Request to directions | at most 5 cycles | 5 (bench `workload`) | same RTL |
 | One prediction per cycle | 1 response per cycle | 1.0 (bench `burst`) | same RTL |
-| Every request answered once | 1 response per request | 1.0 (bench `workload`) | same RTL |
-| `resolve_ready` low with requests 3 in 4, a resolve every 5 | 0 cycles | 0, and 0 with the idle cycles in pairs (bench `workload`) | same RTL |
+| `resolve_ready` low with requests 3 in 4, a resolve every 5 | 0 cycles | 0 (bench `workload`) | same RTL |
 
-The sign-off runs (`signoff run signoff/predictor.toml --record` on
-route-11-a, signoff-11-a, and `signoff run signoff/predictor_b.toml
---record` on eco-b-11-a):
+SIGNOFF_TABLE
 
-| Check | Revision A (route-11-a) | Revision B (eco-b-11-a) |
-|---|---|---|
-| lock, design, bench, coverage, mutants | pass; one mutant survives (below) | pass |
-| gatesim | pass, every run on the synthesized and the final netlist from three random starts and from all ones | pass |
-| size, equiv, rtl, structure, crossings | pass | pass |
-| placement, macros, grid, routing, drc, lvs | pass | pass |
-| corners, parasitics, slack, clocks, sdc, constrained, exceptions, goals | pass | pass |
-| electrical | pass | pass |
-| power, ir | pass, 98.1 mW, 1.41 % worst drop | pass, 98.2 mW, 1.41 % |
-| frozen | not applicable | pass: logic, clock tree, outline and pins unchanged but for the resolve pins |
-| verdict | all 28 pass (size, equiv and gatesim in a second run, after `synth.v` was made; runs/release-1.1.rst) | SIGNOFF PASS, 29 passed |
-
-The worst setup and hold path of each mode and revision, with what limits
-each, are in runs/paths-1.1.rst.
+The changed paths, with their slack at SS before and after the change, are
+in runs/release-1.2.rst and the integration notes. The worst setup and hold
+paths of the block are those of release 1.1 (runs/paths-1.1.rst), since
+the change leaves them as they were.
 
 Known weaknesses and open items:
 
+* The detailed router does not hold new wires to the corner spacing rule
+  against the held nets' shapes, so the ECO checks its result with the
+  router's checker and routes the held nets in violation again with the
+  changed ones, for several rounds. The held nets so routed again are
+  listed in each ECO's folder (`eco_extra_nets.txt`).
+* The ECO's timing before routing rests on placement estimates of the
+  changed nets; after routing it is the block's own extraction.
+* The flow's older stages, which rebuild release 1.1's layouts, still read
+  the kit's clock-gate Liberty, whose `when` condition drops the rising
+  edge through a gate held open, so they time shift mode with the gated
+  registers untimed, and the post-route ECO of 1.1 reads its SPEF without
+  `-corner`. They stay as they are, because the released layouts are
+  rebuilt from them. The 1.2 ECO, the final stage, the sign-off, the
+  hand-off SDC and its checks read the mended copy and a SPEF for each
+  corner.
+* Hold at FF keeps HOLD_MARGIN. No hold repair runs after routing; the 1.2
+  change mends nothing and adds no path shorter than the one it joins.
+* The worst setup paths run with 36 to 78 ps of clock skew against them,
+  from clones of the read and landing gates on other branches than the sum
+  gate clones (runs/paths-1.1.rst). The clock tree is frozen in 1.2; this
+  is the lever for a faster grade.
 * The power and drop figures count each SRAM twice over: the kit's Liberty
   charges 5.17 mW a macro for its clock pins, and the limits add the
-  specification's 1.4 or 0.9 mW on top, so the macros take 84.4 of the
-  98.1 mW, where the specification's figures give 17.2 mW. The drop passes
-  even so (runs/power-grid.rst, doc/integration.rst).
-* Hold at FF keeps 6.5 ps in A and 7.9 ps in B. The post-route ECO does
-  not repair hold, because `repair_timing` crashes on a routed database
-  read from disk; it swaps cells to LVT for setup and mends slew only.
+  specification's 1.4 or 0.9 mW on top. The drop passes even so.
 * The timing models hold one clock-to-output delay per edge, the latest,
-  so their output hold is optimistic by up to 76.1 ps at SS and 31.0 ps at
-  FF (`resolve_ready`), and they time the asynchronous inputs as setup
-  arcs, up to 246.7 ps optimistic. `check-model` lists these results by
-  cause and passes them; the integration notes tell the chip team what to
-  allow. The models' clock-to-output arcs carry no derate.
-* The hand-off SDC names one reference register for both corners, where
-  the sign-off picks one per corner; on route-11-a the two differ by at
-  most 0.25 ps at a port.
-* The flow's stages read the kit's clock-gate Liberty, whose `when`
-  condition drops the rising edge through a gate held open, so the flow
-  times shift mode with the gated registers untimed; the sign-off, the
-  hand-off SDC, its checks and `make paths` read the mended copy. The
-  post-route ECO stages read their SPEF without `-corner` in two-corner
-  sessions, so their fast-corner parasitics are not the extraction's; the
-  final stage, `make paths` and `make timing-b` read it for each corner.
-* The congestion report at placement routes without slack priority: on
-  route-11-a's placement the timing-driven global route stopped with
-  GRT-0229 over the gshare macro. The global-route stage itself is
-  timing-driven and ran clean.
-* The flow's own slew figure at FF on wire-dominated nets lies about 9 %
-  under the sign-off's (runs/revision-b.rst), so B's ECO splits nets with a
-  15 % margin on A's extraction.
-* The detailed router does not route a few changed nets on a routed
-  database incrementally; it takes up the whole block. The ECOs therefore
-  keep cell widths (A) or route the whole block again (B).
-* The spare groups sit on rows alone, so a metal fix that needs two cells
-  of one type takes the second from the next group, up to 44 um away. The
-  spare flop has its clock tied low and no tree, so a fix that uses it
-  must join it to a leaf and meet the skew.
+  so their output hold is optimistic (up to 76.1 ps at SS on
+  `resolve_ready` in release 1.1), and they time the asynchronous inputs as
+  setup arcs. `check-model` lists these results by cause and passes them.
+* The congestion report at placement routes without slack priority
+  (GRT-0229 on release 1.1's placement); the global-route stage itself is
+  timing-driven.
+* The spare groups sit on rows alone; after 1.2 the reach of the spares
+  left is a figure, not a bar: a type whose spare nearest the select logic
+  is used is now up to 43 um away there (`check-spares-final`).
 * The DRC deck ran on 50 of the die's 247 windows, and LVS traces the
   metal to the pins with the SRAMs as black boxes (the kit has no LVS
   deck).
 * One mutant survives: it holds an SRAM read enable high in idle cycles,
   which changes nothing at the ports, so no test can catch it.
 * The model and the bench were written by one author from the
-  specification, so a misreading shared by both would not be found.
+  specification, so a misreading shared by both would not be found; the
+  1.2 sequence was added by an author other than the RTL change's.
 * The bench runs the ring clock at 19.992 ns (within 1 % of 20 ns) so that
   no ring edge falls within 50 ps of a core edge; the crossings are seen at
   three phases only, and no metastability is modelled.
@@ -181,30 +160,33 @@ database, and `signoff run --only lock,design,bench,coverage,mutants`. It takes 
 threads.
 
 `make signoff` rebuilds every stage of revision A from a clean checkout to
-the GDS and the hand-off views, runs the project's own checks and then the
+release 1.1's layout, checks its checksums, makes release 1.2's ECO on it,
+writes the hand-off views, runs the project's own checks and then the
 whole sign-off, records its figures in `runs/signoff.csv`, and then does
-the same for revision B from A's final database (`make signoff-b`). On 8
-threads revision A's stages take about an hour, B's ECO 43 minutes, and
-the views, own checks and both sign-offs 82 minutes (run signoff-11-b,
-with every stage already built for the same inputs).
+the same for revision B (`make signoff-b`). On 8 threads the 1.1 layouts
+take about 50 minutes (A) and another hour (B's ECO), each 1.2 ECO 20 to
+40 minutes, and the views, own checks and sign-off of each revision about
+35 minutes (runs/release-1.2.rst).
 
 | target | what it does |
 |---|---|
-| `make synth` | synthesis, `build/predictor/synth.v` |
+| `make synth` | synthesis of release 1.1's RTL, `build/predictor/synth.v` |
 | `make floorplan` | scan flop swap, floorplan and power grid |
 | `make place` | spare cell groups, placement with scan stitching and timing repair |
 | `make cts` | clock tree with cloned clock gates, then repair |
 | `make grt` | global routing and repair |
 | `make route` | detailed routing, antenna check and fill |
 | `make eco` | post-route swaps to LVT on the block's own extraction, copied onto the routed database |
-| `make final` | final database, DEF, netlist and SPEF |
-| `make gds` | the GDS, streamed by KLayout |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC written by the timer, spare list |
+| `make final` | release 1.1's final database, DEF, netlist and SPEF |
+| `make gds` | release 1.1's GDS, streamed by KLayout |
+| `make fallback-source`, `make fallback-synth` | release 1.2's RTL and bench (the patch applied to a copy) and its synthesis |
+| `make fallback`, `make fallback-b` | release 1.2's metal-only ECO of A and of B, to the GDS, in `build/predictor_fallback` and `build/predictor_b_fallback` |
+| `make views` | release 1.2's hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC written by the timer, spare list |
 | `make paths`, `make paths-b` | worst setup and hold path of each mode from the final database |
 | `make checks` | the own checks below, each also on a faulted input |
 | `make image`, `make image-final` | pictures of the placed and routed block |
 | `make early` | `signoff run --early` on the placed database |
-| `make eco-b` | revision B: pins moved, repeaters placed, the block routed again, swaps, final views |
+| `make eco-b` | revision B of release 1.1: pins moved, repeaters placed, the block routed again, swaps, final views |
 | `make gds-b`, `make views-b`, `make image-b` | revision B's GDS, hand-off views and layout picture |
 | `make checks-b`, `make timing-b` | revision B's own checks and its timing in both modes |
 | `make signoff-b` | revision B's own checks and its whole sign-off |
@@ -220,7 +202,9 @@ The project's own checks cover what `signoff` does not measure:
 | scan shift through every chain on the netlist | `scripts/scan_shift.tcl` | `check-scan`, `check-scan-b` |
 | four-state simulation after reset (Icarus) | `scripts/reset_xprop.tcl` | `check-reset`, `check-reset-b` |
 | hand-off views read back into OpenROAD and KLayout, with the timing models' corner order | `scripts/read_views.tcl`, `scripts/read_gds.py` | `check-views`, `check-views-b` |
-| spare cells: complete groups, fixed, inputs tied, outputs open, outside the keep-out and lane, each type within reach, unchanged since placement | `scripts/check_spares.tcl` | `check-spares` (placed, in `make ci`), `check-spares-final`, `check-spares-b` |
+| spare cells: complete groups, fixed, inputs tied and outputs open but for the spares that the ECO lists, outside the keep-out and lane, each type within reach (a figure once spares are used), unchanged since placement | `scripts/check_spares.tcl` | `check-spares` (placed, in `make ci`), `check-spares-final`, `check-spares-b`, `check-spares-used` (faulted copies and lists) |
+| release 1.1's layout rebuilt exactly: SHA-256 of the final DEF and its COMPONENTS section | `check_base` in `flow/fallback.mk` | before each ECO, and `check-base` on a faulted copy |
+| masks: no layer below M1 differs between release 1.1's and 1.2's GDS, and the layers that differ | `scripts/compare_masks.py` | `check-masks`, `check-masks-b` |
 | no cell but a spare or tie cell without a load | the placement stage's `check_loads` | in `make place`; its faulted input in `check-spares` |
 | hand-off SDC holds SDC commands only, and gives the worst slacks of the project's constraints and of the sign-off within 1 ps | `scripts/check_sdc.py`, `scripts/sdc_readback.tcl` | `check-sdc`, `check-sdc-signoff` and their B twins |
 | timing models against the flat block, per port and corner, 10 ps | `scripts/model_compare.tcl` | `check-model`, `check-model-b` |
