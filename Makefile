@@ -175,11 +175,11 @@ check-sdc: views
 # Against the sign-off's worst slacks, after a sign-off run of the same database
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 check-sdc-signoff: views
-	$(call read_back_sdc,$(BUILD),$(LOG),sdc_signoff,SPEF=$(SIGNOFF_OUT)/parasitics/$$tag.spef SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json SIGNOFF_DB=$(BUILD)/final.odb)
-	python3 tests/cases/sdc_fault.py $(BUILD)/views $(BUILD)/sdc_fault $(SIGNOFF_OUT)/report.json > $(LOG)/sdc_fault_copy.log
-	! SIGNOFF_REPORT=$(BUILD)/sdc_fault/report.json SIGNOFF_DB=$(BUILD)/final.odb VIEW_CORNER=slow VIEW_MODE=func \
-		VIEW_FOLDER=$(BUILD)/views $(OPENROAD) scripts/sdc_readback.tcl > $(LOG)/sdc_fault_signoff.log 2>&1
-	tail -n 1 $(LOG)/sdc_fault_signoff.log | grep -q "^sdc_readback: FAIL signoff (func at slow)$$"
+	$(call read_back_sdc,$(SHIP),$(SHIP_LOG),sdc_signoff,SPEF=$(SIGNOFF_OUT)/parasitics/$$tag.spef SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json SIGNOFF_DB=$(SHIP)/final.odb)
+	python3 tests/cases/sdc_fault.py $(SHIP)/views $(SHIP)/sdc_fault $(SIGNOFF_OUT)/report.json > $(SHIP_LOG)/sdc_fault_copy.log
+	! SIGNOFF_REPORT=$(SHIP)/sdc_fault/report.json SIGNOFF_DB=$(SHIP)/final.odb VIEW_CORNER=slow VIEW_MODE=func \
+		VIEW_FOLDER=$(SHIP)/views $(OPENROAD) scripts/sdc_readback.tcl > $(SHIP_LOG)/sdc_fault_signoff.log 2>&1
+	tail -n 1 $(SHIP_LOG)/sdc_fault_signoff.log | grep -q "^sdc_readback: FAIL signoff (func at slow)$$"
 	@echo "check-sdc-signoff: each mode's hand-off SDC gives the sign-off's worst slacks within 1 ps, and a report moved by 2 ps fails"
 
 # Read the hand-off views back into OpenROAD and KLayout, and a faulted copy
