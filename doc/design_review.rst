@@ -534,7 +534,7 @@ from a reading of release 1.1 as the chip team reads it.
        the slew or capacitance limit before routing, on estimates of the
        changed nets, and after routing, on their extraction.
      - ``electrical`` in the sign-off; the edit stage's own count;
-       runs fallback-12-a and fallback-12-b
+       runs fallback-12-a4, signoff-12-a and signoff-12-b
    * - C2
      - The spares and their tie nets are dont_touch, and the database
        refuses a connection change on either.
@@ -552,7 +552,8 @@ from a reading of release 1.1 as the chip team reads it.
        (``net14419`` to ``net14426`` on A), through a BUFx4 spare beside
        its nearest pin where it travels far, and the stage reports all
        sixteen response D pins before and after.
-     - the endpoint reports of runs fallback-12-a and fallback-12-b
+     - the endpoint reports of runs fallback-12-a4, signoff-12-a and
+       signoff-12-b
    * - C4
      - Nothing in the plan proved the edited netlist against the new RTL:
        two sign copies with neighbouring names could be swapped unseen.
@@ -591,8 +592,8 @@ from a reading of release 1.1 as the chip team reads it.
        SPEF for each corner, as the sign-off does. The older stages are
        kept as they are, because they rebuild release 1.1's layout, and
        stay listed in the README.
-     - runs fallback-12-a and fallback-12-b (their logs name the mended
-       Liberty); README
+     - the ECO stages of runs signoff-12-a and signoff-12-b, which read
+       the mended copy; README
    * - E3
      - The worst setup paths run with 36 to 78 ps of skew against them,
        from clones of the read and landing gates on other branches than
@@ -611,3 +612,28 @@ from a reading of release 1.1 as the chip team reads it.
        the fallback branch, whose shortest paths already run through the
        fallback gates.
      - the edit stage's endpoint report; ``slack`` in the sign-off
+
+Found in the release runs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The detailed router keeps the ECO's new wires clear of the held
+       nets' shapes by the spacing rules but not by the corner spacing
+       rule: 29 violations on A (3 on M2, 26 on M3), each between a new
+       wire and a held one.
+     - high
+     - Open. Handing the held nets in violation back to the router ran
+       out of memory on A and left a violation between two changed nets
+       on B. The misses stand in ``signoff/pending``; routing the whole
+       block again, as revision B's ECO does, is the next attempt.
+     - ``routing`` and ``drc`` in the sign-off; runs signoff-12-a1,
+       signoff-12-a and signoff-12-b

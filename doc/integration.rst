@@ -345,11 +345,166 @@ query and B moved no cell in this logic:
        ``spare_24_buf``, ``spare_25_buf``
      - the sign of slots 1, 2, 4, 5 and 6, buffered beside its copy
 
-NETS_TEXT
+The ECO changes 66 nets on A and 66 on B: the new nets, all named
+``fallback_*``, the nets whose pins changed (the eight fallback gate
+outputs, the sign copies, the enables, the confidence gate's net and the
+tie nets of the groups used), and a few held nets that blocked the new
+routes and were routed again with them (``eco_extra_nets.txt``). The list
+is ``eco_nets.txt`` in each ECO's folder. Every other wire is release
+1.1's.
 
-MASKS_TEXT
+Every mask below M1 (wells, fins, gates, active, selects, LIG, LISD and
+V0) is release 1.1's, and so are M8, M9, V7 and V8. M1 to M7 and V1 to V6
+differ, so thirteen metal and via masks change: the new routes use M2 to
+M7 and reach the spare pins with short M1 segments (``make check-masks``
+and ``check-masks-b``, runs signoff-12-a and signoff-12-b).
 
-TIMING_TEXT
+The changed paths are the eight fallback inputs of the slots' muxes and
+the sixteen response flops behind them. Their worst setup slack at SS and
+hold slack at FF, on release 1.1's extraction and on release 1.2's (runs
+signoff-12-a and signoff-12-b; figures in ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Pin (setup / hold)
+     - A, 1.1
+     - A, 1.2
+     - B, 1.1
+     - B, 1.2
+   * - ``response_taken[0]/D``
+     - 63.5 / 107.4
+     - 63.6 / 132.3
+     - 78.3 / 103.0
+     - 76.7 / 129.0
+   * - ``response_taken[1]/D``
+     - 53.6 / 83.4
+     - 53.0 / 113.3
+     - 64.2 / 83.4
+     - 64.0 / 113.4
+   * - ``response_taken[2]/D``
+     - 87.8 / 103.2
+     - 84.2 / 113.7
+     - 64.8 / 106.7
+     - 61.7 / 120.6
+   * - ``response_taken[3]/D``
+     - 149.4 / 118.0
+     - 157.5 / 122.7
+     - 158.0 / 108.7
+     - 163.8 / 113.4
+   * - ``response_taken[4]/D``
+     - 61.5 / 91.1
+     - 57.7 / 91.2
+     - 57.7 / 92.1
+     - 53.6 / 92.2
+   * - ``response_taken[5]/D``
+     - 74.8 / 62.8
+     - 72.9 / 95.8
+     - 78.8 / 62.2
+     - 75.4 / 93.6
+   * - ``response_taken[6]/D``
+     - 137.9 / 61.6
+     - 86.5 / 61.7
+     - 137.3 / 62.3
+     - 97.2 / 62.5
+   * - ``response_taken[7]/D``
+     - 122.6 / 87.1
+     - 83.8 / 109.4
+     - 114.2 / 93.1
+     - 89.3 / 113.0
+   * - ``response_confident[0]/D``
+     - 79.5 / 139.4
+     - 79.8 / 139.2
+     - 88.8 / 134.1
+     - 87.8 / 134.6
+   * - ``response_confident[1]/D``
+     - 72.4 / 153.3
+     - 71.8 / 153.2
+     - 85.9 / 141.3
+     - 85.6 / 141.8
+   * - ``response_confident[2]/D``
+     - 122.3 / 120.2
+     - 122.2 / 120.2
+     - 92.5 / 137.0
+     - 92.2 / 137.2
+   * - ``response_confident[3]/D``
+     - 209.3 / 127.9
+     - 211.9 / 127.7
+     - 216.3 / 121.1
+     - 216.6 / 121.3
+   * - ``response_confident[4]/D``
+     - 124.7 / 109.5
+     - 122.6 / 109.5
+     - 122.6 / 108.5
+     - 120.8 / 108.6
+   * - ``response_confident[5]/D``
+     - 85.9 / 104.6
+     - 80.6 / 105.4
+     - 88.9 / 103.0
+     - 85.6 / 103.1
+   * - ``response_confident[6]/D``
+     - 126.1 / 108.9
+     - 125.3 / 109.0
+     - 127.3 / 108.7
+     - 126.6 / 108.7
+   * - ``response_confident[7]/D``
+     - 160.1 / 96.7
+     - 158.2 / 101.2
+     - 158.5 / 95.8
+     - 154.8 / 99.8
+   * - ``_63323_/B``
+     - 402.7 / 107.4
+     - 114.1 / 132.3
+     - 421.6 / 103.0
+     - 124.0 / 129.0
+   * - ``_63254_/B``
+     - 418.1 / 83.4
+     - 126.8 / 113.3
+     - 426.6 / 83.4
+     - 141.1 / 113.4
+   * - ``_63161_/B``
+     - 418.3 / 103.2
+     - 99.0 / 135.6
+     - 417.8 / 106.7
+     - 96.4 / 139.1
+   * - ``_63091_/B``
+     - 286.6 / 146.9
+     - 201.4 / 162.7
+     - 318.7 / 133.9
+     - 235.8 / 153.0
+   * - ``_63034_/B``
+     - 370.5 / 100.3
+     - 63.5 / 131.2
+     - 378.6 / 99.6
+     - 59.3 / 135.3
+   * - ``_62978_/A2``
+     - 452.4 / 62.8
+     - 134.0 / 109.6
+     - 459.8 / 62.2
+     - 141.5 / 109.3
+   * - ``_62907_/B``
+     - 430.1 / 77.8
+     - 86.5 / 127.0
+     - 435.0 / 78.9
+     - 97.2 / 125.8
+   * - ``_75383_/B1``
+     - 401.3 / 87.1
+     - 83.8 / 129.4
+     - 395.4 / 93.1
+     - 89.3 / 131.8
+
+The fallback inputs lose slack, since the new logic lies on them, but keep
+59 ps or more, above the block's worst path, which the change does not
+touch (+13.2 ps on A, +12.1 ps on B). Where the fallback now limits a
+response flop (slots 6 and 7 of A) its slack falls to 83.8 ps; the lowest
+of the sixteen, 53.0 ps on A's slot 1, is release 1.1's confidence path.
+Hold at FF on these pins is 61.7 ps or more.
+
+The routes of the changed nets do not meet the corner spacing rule
+against some held wires (about thirty on each revision), which the
+sign-off's routing check lists; until they are mended, 1.2 is not signed
+off (README).
 
 Estimates
 ---------

@@ -263,7 +263,27 @@ Cell counts leave out taps, fill and decap.
      - 0
      - 50,185
      - 7,493
-RELEASE_ROWS
+   * - signoff-12-a
+     - 10
+     - metal ECO, sign-off
+     - +13.2
+     - 0
+     - +6.8
+     - 0
+     - 29 corner spacing
+     - 50,185
+     - 7,493
+   * - signoff-12-b
+     - 10
+     - metal ECO, sign-off
+     - +12.1
+     - 0
+     - +8.0
+     - 0
+     - 29 corner spacing
+     - 50,246
+     - 7,520
+
 Runs place-08-a and place-08-b were on the first complete RTL, place-08-e
 on the RTL with trainings issued back to back, and the place-10 runs on the
 final RTL. place-10-c (commit d4b036a) adds the scan chains stitched by
@@ -287,8 +307,9 @@ until the stitch (runs/release-1.1.rst).
 fallback-12-a1 to a4 are four designs of release 1.2's metal-only change
 on release 1.1's revision A, on 4 threads; the cells and their places are
 release 1.1's. Their DRC column is the router's own count of the changed
-nets; a4's own sign-off drc found 13 corner spacing markers that the
-router had not held the new wires to (runs/release-1.2.rst).
+nets; the sign-off of the same design in release run signoff-12-a1 found
+29 corner spacing violations that the router had not held the new wires
+to (runs/release-1.2.rst).
 
 Records
 -------

@@ -1,0 +1,277 @@
+Release 1.2: perceptron-only fallback in metal only
+===================================================
+
+Release 1.2 changes one rule of the prediction on the released layouts of
+both revisions: with CONTROL.perceptron 1 and CONTROL.gshare and
+CONTROL.local both 0, a slot that the perceptron is not confident about is
+taken when its sum is at least zero. The change is made from placed spare
+cells, in metal and vias only. This record covers the bench change, the
+rebuild of release 1.1's layouts, four designs of the netlist change and
+their routed timing, the routing method, the masks, and the release run.
+
+Bench
+-----
+
+The model and a new sequence in the ``ring_registers`` run hold each of
+the sixteen settings of the three component enables and training, across
+the sweep, a core reset and a CONTROL write that lands while requests are
+in the pipeline, and check every response against the model. The bench
+keeps twelve runs, the most the sign-off allows, so the sequence joins the
+run whose subject is closest.
+
+Run bench-12-old put release 1.1's RTL under the new bench
+(``signoff run --only design,bench``). It fails at the first request
+answered under the perceptron alone:
+
+::
+
+   FAIL  bench        14 of 16 items passed, 78 s
+           fail run/test=ring_registers: BENCH FAIL, after: mismatch in core: core cycle 4223 (cycle 4120 after the core reset release), ...
+           fail run/test=random,seed=1: BENCH FAIL, after: mismatch in core: core cycle 975 (cycle 872 after the core reset release), ...
+     signal response_taken expected ...055 seen ...011
+
+On the new RTL the bench, coverage (lines 557 of 557, branches 227 of
+227) and mutants (29 of 30 caught, 20 of 20 in control logic) pass; the
+survivor is release 1.1's, an SRAM read enable held high in idle cycles.
+
+The released layouts
+--------------------
+
+The ECO starts from release 1.1's final layout of each revision, rebuilt
+by make from the committed flow rather than archived, because the
+repository holds no routed database or GDS. A clean checkout of 5867e41
+(whose stage inputs equal 62ddc86's) with an empty build folder built A
+from synthesis to its GDS in 50 minutes and B's ECO in 57 minutes on 8
+threads. B's first attempt was stopped by the kernel for memory at 22 GB,
+beside other runs, and was run again alone. Both final DEFs give release
+1.1's checksums, which ``eco/base.sha256`` keeps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Revision
+     - COMPONENTS section (SHA-256, first 16)
+     - Whole final.def (SHA-256, first 16)
+   * - A
+     - 4b05517d9f32783f
+     - c9a4081a2b2a9161
+   * - B
+     - cba0d3c376e62bba
+     - 091904f7a8f8a03e
+
+A copy of A's DEF with one cell moved by 54 nm stops the flow
+(``check-base``).
+
+Four designs of the change
+--------------------------
+
+All four were run on revision A with 4 threads and timed after routing on
+the extraction, at SS for setup and FF for hold. The block's worst slack
+before the change is +13.2 ps setup and +6.5 ps hold, and the response
+direction flops have 53.6 to 149.4 ps of setup slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 10 8 12 12 10
+
+   * - Run
+     - Design
+     - Setup WNS (ps)
+     - Hold (ps)
+     - Worst response D (ps)
+     - Worst through the fallback (ps)
+     - Slew misses
+   * - fallback-12-a1
+     - an AO22 at each ``response_taken`` D pin, ``taken | (alone & sign)``
+     - -58.3
+     - +6.4
+     - -58.3
+     - not reported
+     - 0
+   * - fallback-12-a2
+     - the fallback widened, NAND2 and AO22 at the fallback gates
+     - -73.3
+     - +6.8
+     - -73.3
+     - -73.3
+     - 3
+   * - fallback-12-a3
+     - the same, with the spares at the fallback gates' loads
+     - +13.3
+     - +6.8
+     - +17.5
+     - +133.3
+     - 6
+   * - fallback-12-a4
+     - as a3, with buffer spares feeding the far signals and the sweep
+       term on the AO22's second pair
+     - +13.2
+     - +6.8
+     - +53.0
+     - +63.5
+     - 0
+
+Design a1 put a gate on every path into the direction flops, the paths of
+the confidence among them: the AO22x1 drove 6.6 fF at 109 ps of slew and
+took 105 ps on slot 7. The change was moved to the fallback, which reaches
+each slot's mux from one fallback gate with 286 to 452 ps of setup slack.
+
+Design a2 put the spares beside the fallback gates. Slot 3's gate lies at
+(105.3, 87.8) um and its load at (73.8, 28.6) um, so the AO22x1 now drove
+that wire (22.4 fF, 356 ps of slew, 183 ps), and the perceptron-only term
+came from the sweep flag through five stages and 140 um of wire. Its
+timing before routing had shown no loss, because the stage read the
+released SPEF after estimating the changed nets, and the timer then gave
+those nets no wire at all. The edit stage now merges the estimate of the
+changed nets into the released SPEF, with its units converted; on a2's
+edit that read slot 1 at +2.7 ps, against +54.1 ps before.
+
+Design a3 took the AO22 to each fallback gate's load, so the gate keeps
+driving its own wire. The NAND2 of slot 1 then took the sign from
+``net14425`` (a BUFx2 with 23 loads on the slot's limiting paths) 40 um
+away, which cost that flop 36 ps, and the perceptron-only net, one NOR2 and
+one buffer for eight loads spread over 60 um, broke the slew limit at five
+NAND2 pins (up to 352 ps).
+
+Design a4 feeds every signal that travels far through buffer spares: one
+beside the nearest pin of the source net, so the net's own loads see only
+a short stub, and one at the centre of each cluster of loads. The
+perceptron-only term is decoded from the three static enable registers,
+and the sweep term, the existing gate of the confidence, enters on the
+AO22's second pair, so it passes one cell. It uses 29 spares and changes
+66 nets on A.
+
+Routing
+-------
+
+On a routed database read from disk the detailed router routes the whole
+block again. The ECO instead writes a scratch layout in which every routed
+net but the changed ones is a special net of its own shapes (segments,
+vias and patches), routes the changed nets there, and copies their new
+wires onto the edited database. A held net that blocks a changed one is
+handed back and routed with them. On A (fallback-12-a4) the first round
+left three violations, all at spare output pins under other nets' M2, and
+the second round, with ``_05164_``, ``clknet_leaf_30_core_clk_regs`` and
+``u_datapath.chooser_macro_row[0]`` routed again, was clean: 66 nets in
+5 minutes 48 seconds of detailed routing. Every other wire is unchanged.
+
+The masks of A, release 1.2 against release 1.1 (``check-masks``):
+
+::
+
+   compare_masks: layers that differ: M1 19/0, M2 20/0, V1 21/0, V2 25/0, M3 30/0, V3 35/0, M4 40/0, V4 45/0, M5 50/0, V5 55/0, M6 60/0, V6 65/0, M7 70/0
+   compare_masks: pass, no layer below M1 differs, 13 metal or via layers differ
+
+Every layer below M1 (wells, fins, gates, active, selects, LIG, LISD, V0)
+is the same, and so are M8, M9, V7 and V8. M1 and V1 change because the
+router reaches the spare pins with short M1 segments.
+
+Equivalence
+-----------
+
+``equiv`` of the sign-off compared the edited netlist of design a2 with the
+new RTL as synthesized and passed in 20 s; release 1.1's layout fails the
+same comparison on exactly the eight ``response_taken`` registers. The
+release runs below prove each revision's final netlist.
+
+Release runs
+------------
+
+All release runs are ``make signoff NUM_THREADS=8`` in a clean checkout
+whose build folder was empty when the 1.1 layouts above were rebuilt in
+it. Make reused those stages by content hash and built the rest.
+
+signoff-12-a1, at commit 986269e, made A's ECO (two rounds: the first
+left three violations against ``_05164_``, ``clknet_leaf_30_core_clk_regs``
+and ``u_datapath.chooser_macro_row[0]``, which the second routed again),
+wrote the views and passed every own check, each with its faulted input,
+in 54 minutes to the verdict. The sign-off passed 27 checks and failed two:
+
+::
+
+   FAIL  drc          3 of 5 items passed, 436 s
+           fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (81.64, 90.08) in predictor; stock blocks have none
+           fail rule/M3.S.6: 12 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (102.48, 87.45) in predictor, (105.36, 90.48) in predictor, (97.41, 105.40) in predictor and 9 more; stock blocks have none
+   FAIL  routing      5 of 7 items passed, 546 s
+           fail rules/Corner_Spacing/M2: 3 in .../routing/violations.txt: _01540_ and spare_26_low at 111.517 98.181 um, _30300_ and fallback_idle_0_local at 99.744 82.521 um, _40633_ and fallback_direction_7 at 81.642 90.081 um
+           fail rules/Corner_Spacing/M3: 26 in .../routing/violations.txt: _01178_ and fallback_idle_0_local at 88.083 98.381 um, _02388_ and fallback_direction_4 at 87.579 97.374 um, _04907_ and _33262_ at 105.363 90.480 um and 23 more
+
+Every violation lies between a new wire and a held one. The held shapes
+in the scratch layout equal the released wires (checked on ``net15377``,
+segment by segment), so the detailed router keeps the new wires clear of
+fixed shapes by the spacing rules but does not apply the corner spacing
+rule to them. The router's own checker, run on the final database alone,
+finds the same 29 among its violations that involve a changed net.
+
+The next attempt, at commit 682f473, ran that checker at the end of the
+final stage and handed the held nets in violation back for another round.
+On A the session was stopped by the kernel at 38.8 GB, beside B's ECO; on
+B the checker found, besides violations against held nets, one between
+two changed nets (``net14421`` and ``fallback_sign_1_0``), which routing
+them again would not change. The hand-back was taken out again, and the
+misses stand in ``signoff/pending`` with their figures.
+
+signoff-12-a and signoff-12-b are the release runs. ``make signoff
+NUM_THREADS=8`` started at commit facc81d; commit 0712de8, which adds only
+``signoff/pending``, was pulled into the checkout before the sign-off
+step read it, so the run is 0712de8's. To let both ECOs run at once, B's
+ECO was started beside it with ``make build/predictor_b_fallback/final.gds``,
+and B's views, checks and sign-off with ``make signoff-b``, both in the
+same build folder; the first make was stopped when it came to
+``signoff-b`` itself. A's ECO took about 18 minutes (two rounds), B's about the
+same (two rounds, with ``u_datapath.u_local_counters.g_bank[5].bank_clock_clone_26``,
+``_20833_`` and ``net15417`` routed again in the second), and the views,
+own checks and sign-off of each revision about 45 minutes side by side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - A (signoff-12-a)
+     - B (signoff-12-b)
+   * - Verdict
+     - SIGNOFF OPEN, 27 passed; open: routing, drc
+     - SIGNOFF OPEN, 27 passed; open: routing, drc
+   * - Setup WNS at SS, hold WNS at FF
+     - +13.2 ps, +6.8 ps (1.1: +13.2, +6.5)
+     - +12.1 ps, +8.0 ps (1.1: +11.9, +7.9)
+   * - ``frozen`` against the 1.1 layout
+     - pass; 0 cells added, removed, resized or moved; 66 nets rerouted
+     - pass; the same figures
+   * - Corner spacing (routing; drc in 50 windows)
+     - 3 on M2 and 26 on M3; 1 M2.S.6 and 12 M3.S.6
+     - 2 on M2, 26 on M3 and 1 on M4; 2 M2.S.6 and 6 M3.S.6
+   * - Skew and insertion at SS (own check)
+     - 59.6 ps, 330.1 ps
+     - 63.1 ps, 335.1 ps
+   * - Power, worst static drop
+     - 98.1 mW, 1.41 %
+     - 98.2 mW, 1.41 %
+   * - Masks that differ from 1.1
+     - M1 to M7, V1 to V6
+     - M1 to M7, V1 to V6
+   * - Disturbed against A's 1.2 database
+     -
+     - 807 of 50,198 (1.61 %)
+
+Every own check passed on both revisions with its faulted input failing:
+floorplan, spares (placed and final, with the 29 used spares listed),
+the checksum gate, the used-spare fault cases, masks, clock, threshold
+voltage, disturbed cells, scan shift, reset, views, hand-off SDC (with the
+read-back against the sign-off) and the timing models. The reach of the
+spares left, a figure now, is 23.3 to 26.6 um for the untouched types and
+41.0 to 42.9 um for the buffer, NAND2 and mux near the select logic,
+whose nearest spares the change used. ``make ci`` passed on 0712de8 in a
+fresh clone in 13.5 minutes.
+
+The make stopped at A's ``check-sdc-signoff``, whose read-back still
+looked for release 1.1's views folder (``sdc_readback: FAIL files``); B's
+twin passed every mode and corner. Commit 74ad873 points A's at the 1.2
+views and reran it in the same checkout; that rerun had not finished when this record was written, so A's read-back against the sign-off stays unchecked.
+
+Not run: ``signoff run --release`` (the open items fail it), a whole
+``make signoff`` from an empty build folder in one command (the 1.1
+layouts were built by the same flow in the same folder first), and any
+attempt to route the whole block again.

@@ -38,7 +38,7 @@ checkout.
 |---|---|---|
 | 1.0 | 0458e70 | revision A and revision B by ECO, signed off |
 | 1.1 | 62ddc86 | 59 groups of spare cells, hand-off SDC written by the timer, timing models compared with the block |
-| 1.2 | RELEASE_COMMIT | perceptron-only fallback (interface specification, Prediction), made in metal only on 1.1's layouts of both revisions |
+| 1.2 | 74ad873 | perceptron-only fallback (interface specification, Prediction), made in metal only on 1.1's layouts of both revisions |
 
 ## Release 1.2 and status
 
@@ -52,33 +52,74 @@ differs from the released checksums in `eco/base.sha256`, and then makes
 the change from spare cells with no cell added, removed, moved or resized
 (runs/release-1.2.rst, doc/specification.rst, section Release 1.2 change).
 
-SIGNOFF_SENTENCE
+Release 1.2 is **not signed off** on either revision. `make signoff
+NUM_THREADS=8` at commit 0712de8 (runs signoff-12-a and signoff-12-b,
+runs/release-1.2.rst, which says how the run was made) gave SIGNOFF OPEN for both revisions, 27 checks passed each: every check of both
+revisions passes but `routing` and `drc`, which find corner spacing
+violations between the ECO's new wires and wires that it kept
+(`routing`: 29 on A, on M2 and M3, and 29 on B, on M2, M3 and M4; `drc`: 13 on A and 8 on B in the 50 windows that the deck samples). They stand in `signoff/pending` with their cause, and
+the next attempt is to route the whole block again, as revision B's ECO
+of release 1.0 does, which changes the same masks. Everything else the
+release asks for holds:
 
-| Target | Specification | Revision A (fallback-12-A_RUN) | Revision B (fallback-12-B_RUN) |
+* `equiv` proves each revision's ECO netlist against the new RTL as
+  synthesized, and `rtl` against the RTL; release 1.1's layout fails
+  `equiv` on exactly the eight `response_taken` registers. The new bench
+  sequence fails on release 1.1's RTL (run bench-12-old) and passes on
+  1.2's, with coverage of every line and branch and the mutant bars met.
+* `frozen` against each revision's 1.1 layout passes: base layers, clock
+  tree, outline, pins, pin order and ports, with 0 cells added, removed,
+  resized or moved and 66 nets rerouted.
+* The mask comparison passes on both revisions: no layer below M1
+  differs, and M1 to M7 with V1 to V6 do; it fails on a copy with one cell
+  moved. The spare check passes with the 29 used spares listed, and fails
+  on its faulted inputs.
+* Every own check passes on both revisions, each faulted input fails its
+  check, and `make ci` passes (13.5 minutes on 0712de8). The read-back of
+  A's hand-off SDC against the sign-off first read release 1.1's views
+  folder; 74ad873 points it at 1.2's (see runs/release-1.2.rst for its
+  rerun).
+* Both 1.1 layouts were rebuilt from the committed flow in an empty build
+  folder and gave the released checksums.
+
+| Target | Specification | Revision A (signoff-12-a) | Revision B (signoff-12-b) |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5 % OCV, 32 ps uncertainty | 1.071 ns (933.7 MHz) | setup WNS A_SETUP ps | setup WNS B_SETUP ps |
-| Hold at SS and FF, 8 ps uncertainty | no violation | A_HOLD ps | B_HOLD ps |
+| Core clock at SS 0.63 V 100 C, 5 % OCV, 32 ps uncertainty | 1.071 ns (933.7 MHz) | setup WNS +13.2 ps | setup WNS +12.1 ps |
+| Hold at SS and FF, 8 ps uncertainty | no violation | +6.8 ps | +8.0 ps |
 | Port budgets, from the mean clock arrival | request 429, response 450 (536 in B), resolve 482 (590 in B), ready 482 ps | met in the sign-off | met in the sign-off |
-| Metal-only change on release 1.1's layout | no cell added, removed, moved or resized | `frozen` passes (base layers, clock tree, outline, pins, pin order, ports); A_MASKS | B_MASKS |
+| Metal-only change on release 1.1's layout | no cell added, removed, moved or resized | `frozen` passes (base layers, clock tree, outline, pins, pin order, ports); every mask below M1 unchanged, M1 to M7 and V1 to V6 changed (`check-masks`) | `frozen` passes against B's 1.1 layout; masks as A (`check-masks-b`) |
 | Spare cells used by the change | | 29 of 649, listed with their function in `spares.csv` | the same 29 |
 | Placed cells | about 50,000 | 50,185 standard cells, 649 of them spares (taps, fill and decap left out), and 13 macros, as release 1.1 | 50,246 and 13 macros, as release 1.1 |
 | Starting utilization over the core less the keep-out | 48 % | 47.9 %, 48.3 % with the spares (release 1.1's placement) | as A |
 | Outline, 3:2 with the long side north | | 187.11 x 124.74 um, ratio 1.500 | as A (frozen) |
 | North-east keep-out, a fifth wide and a third high, M1 to M4 blocked | | x 149.69 to 187.11, y 83.16 to 124.74 um | as A (frozen) |
-| Core skew at every corner | 80 ps | A_SKEW | B_SKEW |
-| Insertion delay at every corner | 350 ps | A_INSERTION | B_INSERTION |
-| SLVT share of cells | at most 25 % | A_VT | B_VT |
-| Static IR drop per rail | 2 % | A_IR | B_IR |
+| Core skew at every corner | 80 ps | 59.6 ps at SS, 44.0 ps at FF, 49.3 ps at TT | 63.1 ps at SS, 47.9 ps at FF, 53.0 ps at TT |
+| Insertion delay at every corner | 350 ps | 330.1 ps at SS, 202.1 ps at FF, 248.0 ps at TT | 335.1 ps at SS, 206.8 ps at FF, 252.8 ps at TT |
+| SLVT share of cells | at most 25 % | 0 % (LVT 6.0 %, RVT 94.0 %) | 0 % (LVT 7.6 %, RVT 92.4 %) |
+| Static IR drop per rail | 2 % | 1.41 % on the worst rail at 98.1 mW | 1.41 % on the worst rail at 98.2 mW |
 | Signals on M1 to M7, supply from M9 | | signals on M2 to M7 with M1 pin access, supply pins on M9 | as A |
-| Routing, DRC, LVS | clean | A_ROUTING | B_ROUTING |
+| Routing, DRC, LVS | clean | **open**: 29 corner spacing violations between new and kept wires (`routing`), 13 in the sampled `drc` windows; `lvs` passes | **open**: 29 corner spacing violations, 8 in the sampled `drc` windows; `lvs` passes |
 | Scan: 8 chains, shift at 100 MHz | 7 on core_clk, 1 on ring_clk | shift passes through every chain on the final netlist | shift passes |
 | No control output unknown after reset | | passes on the final netlist (Icarus) | passes |
-| Instances added, resized or moved against A; frozen items | at most 4 %; no flop added, flops within 10 um | | B_DISTURBED |
+| Instances added, resized or moved against A; frozen items | at most 4 %; no flop added, flops within 10 um | | 807 of 50,198 (1.61 %) against A's 1.2 database, no flop added or moved, no clock cell changed |
 | Request to directions | at most 5 cycles | 5 (bench `workload`) | same RTL |
 | One prediction per cycle | 1 response per cycle | 1.0 (bench `burst`) | same RTL |
 | `resolve_ready` low with requests 3 in 4, a resolve every 5 | 0 cycles | 0 (bench `workload`) | same RTL |
 
-SIGNOFF_TABLE
+The sign-off runs (`signoff run signoff/predictor.toml --record` and
+`signoff run signoff/predictor_b.toml --record` in `make signoff`):
+
+| Check | Revision A (signoff-12-a) | Revision B (signoff-12-b) |
+|---|---|---|
+| lock, design, bench, coverage, mutants | pass; coverage 100 % of lines and branches; mutants 29 of 30 and 20 of 20 in control logic | pass |
+| gatesim | pass, every run on the synthesized and the final netlist | pass |
+| size, equiv, rtl, structure, crossings | pass; `equiv` against the new RTL as synthesized | pass |
+| frozen | pass against release 1.1's layout of A: 0 cells added, removed, resized or moved, 66 nets rerouted | pass against B's 1.1 layout, 66 nets rerouted |
+| placement, macros, grid, lvs | pass | pass |
+| routing, drc | **open**: corner spacing, listed in `signoff/pending` | **open**: corner spacing |
+| corners, parasitics, slack, clocks, sdc, constrained, exceptions, electrical, goals | pass | pass |
+| power, ir | pass, 98.1 mW, 1.41 % worst drop | pass, 98.2 mW, 1.41 % |
+| verdict | SIGNOFF OPEN, 27 passed | SIGNOFF OPEN, 27 passed |
 
 The changed paths, with their slack at SS before and after the change, are
 in runs/release-1.2.rst and the integration notes. The worst setup and hold
@@ -102,7 +143,7 @@ Known weaknesses and open items:
   rebuilt from them. The 1.2 ECO, the final stage, the sign-off, the
   hand-off SDC and its checks read the mended copy and a SPEF for each
   corner.
-* Hold at FF keeps HOLD_MARGIN. No hold repair runs after routing; the 1.2
+* Hold at FF keeps 6.8 ps in A and 8.0 ps in B. No hold repair runs after routing; the 1.2
   change mends nothing and adds no path shorter than the one it joins.
 * The worst setup paths run with 36 to 78 ps of clock skew against them,
   from clones of the read and landing gates on other branches than the sum
@@ -133,9 +174,10 @@ Known weaknesses and open items:
   no ring edge falls within 50 ps of a core edge; the crossings are seen at
   three phases only, and no metastability is modelled.
 * The TABLES parameter may be 6 to 10, but only 10 is built and tested.
-* The stage scripts share a preamble, revision B's functional constraints
-  repeat revision A's with two budgets changed, and the fill step stands in
-  three stage scripts.
+* The stage scripts share a preamble, the metal-only ECO's three stage
+  scripts too, revision B's functional constraints repeat revision A's with
+  two budgets changed, the fill step stands in three stage scripts, and two
+  distance helpers of the change's script repeat one loop.
 
 ## Tools
 
