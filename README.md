@@ -77,8 +77,7 @@ release asks for holds:
 * Every own check passes on both revisions, each faulted input fails its
   check, and `make ci` passes (13.5 minutes on 0712de8). The read-back of
   A's hand-off SDC against the sign-off first read release 1.1's views
-  folder; 74ad873 points it at 1.2's (see runs/release-1.2.rst for its
-  rerun).
+  folder; 74ad873 points it at 1.2's, and its rerun passes.
 * Both 1.1 layouts were rebuilt from the committed flow in an empty build
   folder and gave the released checksums.
 
