@@ -63,37 +63,21 @@ $(SHIP_B)/base.ok: $(BUILD_B)/final.odb $(BASE_SUMS)
 
 # The ECO
 # The edit stage makes the change from spares, times the new paths on
-# placement estimates and writes a scratch layout in which every other net
-# is fixed. The route stage routes the changed nets there. A held net that
-# blocks them is handed back and routed again with them, for a few rounds.
-# The final stage copies the new wires onto the edited database. The router
-# does not hold the new wires to the corner spacing rule against held
-# shapes, which the sign-off's routing check then finds.
+# placement estimates and saves the edit with the changed nets unrouted. The
+# route stage routes them in the block among the other nets' wires, and the
+# final stage extracts, times and writes the views. Each stops on a miss.
 ECO_STAGES := flow/scripts/metal_eco_edit.tcl flow/scripts/metal_eco_route.tcl flow/scripts/metal_eco_final.tcl \
 	flow/lib/metal_eco.tcl flow/lib/icg_liberty.tcl flow/lib/spares.tcl flow/predictor/fallback.tcl $(LIBRARY) $(REPORTS)
-ECO_ROUNDS := 6
 
 # Arguments: output folder, base folder, settings, constraints
 define run_metal_eco
-	@rm -f $(1)/eco_extra_nets.txt $(1)/eco_wires.txt $(1)/eco_done
 	@export FLOW_SETUP=$(3) FLOW_BUILD=$(1) ECO_NAME=fallback ECO_CHANGE=flow/predictor/fallback.tcl \
-		ECO_FUNCTION=apply_perceptron_fallback STAGE_INPUT=$(2)/final.odb BASE_SPEF=$(2)/final.spef \
-		ECO_EXTRA_NETS=$(1)/eco_extra_nets.txt; \
-	for round in `seq $(ECO_ROUNDS)`; do \
-		$(OPENROAD) flow/scripts/metal_eco_edit.tcl > $(1)/logs/eco_edit_$$round.log 2>&1 \
-			|| { tail -20 $(1)/logs/eco_edit_$$round.log; exit 1; }; \
-		grep "^fallback:\|^timing:" $(1)/logs/eco_edit_$$round.log; \
-		if $(OPENROAD) flow/scripts/metal_eco_route.tcl > $(1)/logs/eco_route_$$round.log 2>&1; then \
-			grep "^fallback:" $(1)/logs/eco_route_$$round.log; \
-			$(OPENROAD) flow/scripts/metal_eco_final.tcl > $(1)/logs/eco_final.log 2>&1 || { tail -20 $(1)/logs/eco_final.log; exit 1; }; \
-			touch $(1)/eco_done; \
-			break; \
-		fi; \
-		test -s $(1)/eco_conflicts.txt || { tail -20 $(1)/logs/eco_route_$$round.log; exit 1; }; \
-		echo "fallback: round $$round left violations against `tr '\n' ' ' < $(1)/eco_conflicts.txt`, which are routed again"; \
-		cat $(1)/eco_conflicts.txt >> $(1)/eco_extra_nets.txt; \
-	done; \
-	test -f $(1)/eco_done || { echo "fallback: no clean route in $(ECO_ROUNDS) rounds"; exit 1; }
+		ECO_FUNCTION=apply_perceptron_fallback STAGE_INPUT=$(2)/final.odb BASE_SPEF=$(2)/final.spef; \
+	for step in edit route final; do \
+		$(OPENROAD) flow/scripts/metal_eco_$$step.tcl > $(1)/logs/eco_$$step.log 2>&1 \
+			|| { tail -20 $(1)/logs/eco_$$step.log; exit 1; }; \
+	done
+	@grep "^fallback:\|^timing:" $(1)/logs/eco_edit.log $(1)/logs/eco_route.log
 	@grep "^fallback:\|^timing:\|^endpoints:\|^slew:\|^check:" $(1)/logs/eco_final.log
 endef
 
@@ -118,9 +102,20 @@ $(SHIP)/final.gds: $(SHIP)/final.odb
 $(SHIP_B)/final.gds: $(SHIP_B)/final.odb
 	$(call stream_gds,$(SHIP_B),$(SHIP_B)/logs)
 
-.PHONY: fallback fallback-b
+.PHONY: fallback fallback-b image-fallback image-fallback-b
 fallback: $(SHIP)/final.gds
 fallback-b: $(SHIP_B)/final.gds
+
+# Pictures of the change: the used spares in cyan, and a red line from each
+# changed net's driver to each of its loads
+image-fallback: $(SHIP)/final.png
+image-fallback-b: $(SHIP_B)/final.png
+
+$(SHIP)/final.png: $(SHIP)/final.odb
+	klayout -zz -rd boxes_file=$(SHIP)/reports/final_boxes.txt -rd out_file=$@ -r flow/scripts/image.py
+
+$(SHIP_B)/final.png: $(SHIP_B)/final.odb
+	klayout -zz -rd boxes_file=$(SHIP_B)/reports/final_boxes.txt -rd out_file=$@ -r flow/scripts/image.py
 
 # Checks of the change
 .PHONY: check-base check-spares-used check-masks check-masks-b

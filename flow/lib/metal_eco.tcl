@@ -261,214 +261,6 @@ proc merge_spef {released estimated output} {
     return [llength [lsearch -all $sections {\*D_NET *}]]
 }
 
-# Shapes of a routed net: rectangles with their layer, and vias at their origin
-proc wire_shapes {wire} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set shapes {}
-    set points 0
-    set virtual 0
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        switch $op {
-            0 - 1 - 2 - 3 {
-                set layer [$decoder getLayer]
-                set virtual [expr {$op == $odb::dbWireDecoder_VWIRE}]
-                set points [expr {$op == $odb::dbWireDecoder_PATH ? 0 : 1}]
-            }
-            4 - 5 {
-                set point [lrange [$decoder getPoint] 0 1]
-                if {[incr points] > 1 && !$virtual} {
-                    set shape [$wire getShape [$decoder getJunctionId]]
-                    lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-                }
-            }
-            6 - 7 {
-                if {$op == $odb::dbWireDecoder_TECH_VIA} {
-                    set via [$decoder getTechVia]
-                } else {
-                    set via [$decoder getVia]
-                }
-                lappend shapes [list via $via {*}$point]
-                set layer [expr {[$via getTopLayer] eq $layer ? [$via getBottomLayer] : [$via getTopLayer]}]
-                incr points
-            }
-            8 {
-                # A patch is stored as four offsets from the last point
-                set id [$decoder getJunctionId]
-                lassign $point x y
-                set offsets {}
-                foreach step {0 1 2 3} {
-                    lappend offsets [$wire getData [expr {$id + $step}]]
-                }
-                lassign $offsets dx1 dy1 dx2 dy2
-                lappend shapes [list rect $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
-            }
-        }
-    }
-    return $shapes
-}
-
-# Turn every routed net but the changed ones into a special net of the same
-# shapes, so that the router treats them as fixed obstacles
-proc hold_unchanged_wires {} {
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [dict exists $::eco_changed_nets [$net getName]]} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
-            continue
-        }
-        set shapes [wire_shapes $wire]
-        set swire [odb::dbSWire_create $net ROUTED]
-        foreach shape $shapes {
-            if {[lindex $shape 0] eq "rect"} {
-                lassign $shape kind layer x1 y1 x2 y2
-                odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
-            } else {
-                lassign $shape kind via x y
-                odb::dbSBox_create $swire $via $x $y NONE
-            }
-        }
-        odb::dbWire_destroy $wire
-        $net setSpecial
-        incr count
-    }
-    return $count
-}
-
-# Write the wires of every routed signal net as a list of wire operations
-proc dump_wires {file} {
-    set lines {}
-    set vias {}
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
-            continue
-        }
-        lappend lines "net [$net getName]"
-        set decoder [odb::dbWireDecoder]
-        $decoder begin $wire
-        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            set id [$decoder getJunctionId]
-            switch $op {
-                0 {
-                    lappend lines "path [[$decoder getLayer] getName] [$decoder getWireType]"
-                    set last_path [expr {[llength $lines] - 1}]
-                }
-                1 - 2 - 3 {
-                    error "metal_eco: [$net getName] has a junction, short or virtual wire, which the copy does not handle"
-                }
-                4 { lappend lines "point [lrange [$decoder getPoint] 0 1] $id" }
-                5 { lappend lines "point [$decoder getPoint_ext] $id" }
-                6 {
-                    set via [$decoder getVia]
-                    dict set vias [$via getName] $via
-                    lappend lines "via [$via getName] $id"
-                }
-                7 { lappend lines "techvia [[$decoder getTechVia] getName] $id" }
-                8 {
-                    set offsets {}
-                    foreach step {0 1 2 3} {
-                        lappend offsets [$wire getData [expr {$id + $step}]]
-                    }
-                    lappend lines "rect $offsets"
-                }
-                11 { lset lines $last_path "[lindex $lines $last_path] rule" }
-            }
-        }
-        lappend lines end
-        incr count
-    }
-
-    # Write the block vias first, since the router may have made new ones
-    set handle [open $file w]
-    dict for {name via} $vias {
-        puts $handle "define $name"
-        foreach box [$via getBoxes] {
-            puts $handle "box [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-        }
-    }
-    puts $handle [join $lines \n]
-    close $handle
-    return $count
-}
-
-# Rebuild wires from such a list
-proc load_wires {file} {
-    set block [ord::get_db_block]
-    set tech [[ord::get_db] getTech]
-    set handle [open $file]
-    set count 0
-    while {[gets $handle line] >= 0} {
-        set words [split $line]
-        switch [lindex $words 0] {
-            define {
-                set defined [$block findVia [lindex $words 1]]
-                set new_via ""
-                if {$defined eq "NULL"} {
-                    set new_via [odb::dbVia_create $block [lindex $words 1]]
-                }
-            }
-            box {
-                if {$new_via ne ""} {
-                    odb::dbBox_create $new_via [$tech findLayer [lindex $words 1]] {*}[lrange $words 2 5]
-                }
-            }
-            net {
-                set net [$block findNet [lindex $words 1]]
-                if {$net eq "NULL" || ![dict exists $::eco_changed_nets [lindex $words 1]]} {
-                    error "metal_eco: routed net [lindex $words 1] is not one of the changed nets"
-                }
-                set encoder [odb::dbWireEncoder]
-                $encoder begin [odb::dbWire_create $net]
-            }
-            path {
-                set layer [$tech findLayer [lindex $words 1]]
-                if {[lindex $words 3] eq "rule"} {
-                    $encoder newPath $layer [lindex $words 2] [[$net getNonDefaultRule] getLayerRule $layer]
-                } else {
-                    $encoder newPath $layer [lindex $words 2]
-                }
-            }
-            point {
-                if {[llength $words] == 5} {
-                    $encoder addPoint [lindex $words 1] [lindex $words 2] [lindex $words 3]
-                } else {
-                    $encoder addPoint [lindex $words 1] [lindex $words 2]
-                }
-            }
-            techvia {
-                set via [$tech findVia [lindex $words 1]]
-                if {$via eq "NULL"} {
-                    error "metal_eco: no technology via [lindex $words 1]"
-                }
-                $encoder addTechVia $via
-            }
-            via {
-                set via [$block findVia [lindex $words 1]]
-                if {$via eq "NULL"} {
-                    error "metal_eco: no via [lindex $words 1] in the block"
-                }
-                $encoder addVia $via
-            }
-            rect {
-                $encoder addRect {*}[lrange $words 1 4]
-            }
-            end {
-                $encoder end
-                incr count
-            }
-            default {
-                error "metal_eco: unread wire line: $line"
-            }
-        }
-    }
-    close $handle
-    return $count
-}
-
 # Setup slack at slow and hold slack at fast of each changed endpoint, and
 # of the worst path through each moved input pin, and the count that miss
 proc report_endpoints {ends throughs stage} {
@@ -504,20 +296,6 @@ proc read_pins {file} {
     return [lmap name $names {get_pins $name}]
 }
 
-# Nets to route again beside the change, one a line
-proc add_changed_nets {file} {
-    set block [ord::get_db_block]
-    set handle [open $file]
-    foreach name [split [string trim [read $handle]] \n] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-            error "metal_eco: $name is no routed net"
-        }
-        changed_net $net
-    }
-    close $handle
-}
-
 # Nets of each violation in a router's or checker's report
 proc violation_nets {report} {
     set handle [open $report]
@@ -531,44 +309,119 @@ proc violation_nets {report} {
     return $violations
 }
 
-# Unchanged signal nets in violation with a changed net, and the count of
-# violations among changed nets alone
-proc held_conflicts {report} {
+# Write the global routing guides of the changed nets
+proc write_guides_of_changed_nets {file} {
     set block [ord::get_db_block]
-    set held {}
-    set own 0
-    foreach nets [violation_nets $report] {
-        set changed [lmap name $nets {expr {[dict exists $::eco_changed_nets $name] ? $name : [continue]}}]
-        if {![llength $changed]} {
+    set handle [open $file w]
+    set count 0
+    foreach name [lsort [dict keys $::eco_changed_nets]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "metal_eco: no changed net $name"
+        }
+        set guides [$net getGuides]
+        if {![llength $guides]} {
             continue
         }
-        set others 0
-        foreach name $nets {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && ![dict exists $::eco_changed_nets $name] && [$net getSigType] ni {POWER GROUND}} {
-                dict set held $name 1
-                incr others
-            }
+        puts $handle "net $name"
+        foreach guide $guides {
+            set box [$guide getBox]
+            set via_layer [$guide getViaLayer]
+            puts $handle [list guide [[$guide getLayer] getName] [expr {$via_layer eq "NULL" ? "-" : [$via_layer getName]}] \
+                              [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                              [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
         }
-        if {!$others} {
-            incr own
-        }
+        incr count
     }
-    return [list [dict keys $held] $own]
+    close $handle
+    return $count
 }
 
-# Hand the held nets in conflict back to the edit, or stop
-proc hand_back_conflicts {report folder stage} {
-    lassign [held_conflicts $report] held own
-    if {$own} {
-        error "$stage: $own violations among the changed nets alone in $report"
+# Replace the guides of the changed nets by those of such a file
+# A changed net of two pins or more must have guides there.
+proc read_guides_of_changed_nets {file} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set given {}
+    set net ""
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        switch [lindex $line 0] {
+            net {
+                set name [lindex $line 1]
+                set net [$block findNet $name]
+                if {$net eq "NULL" || ![dict exists $::eco_changed_nets $name]} {
+                    error "metal_eco: $file names $name, which is not a changed net"
+                }
+                foreach guide [$net getGuides] {
+                    odb::dbGuide_destroy $guide
+                }
+                dict set given $name 1
+            }
+            guide {
+                lassign $line kind layer_name via_name x1 y1 x2 y2 congested jumper connected
+                set layer [$tech findLayer $layer_name]
+                set via_layer [expr {$via_name eq "-" ? "NULL" : [$tech findLayer $via_name]}]
+                if {$net eq "" || $layer eq "NULL" || $via_layer eq ""} {
+                    error "metal_eco: unread guide line in $file: $line"
+                }
+                set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+                $guide setIsJumper $jumper
+                $guide setIsConnectedToTerm $connected
+            }
+            default {
+                error "metal_eco: unread line in $file: $line"
+            }
+        }
     }
-    if {[llength $held]} {
-        set handle [open $folder/eco_conflicts.txt w]
-        puts $handle [join $held \n]
-        close $handle
-        error "$stage: violations against [llength $held] held nets: [join $held {, }]"
+    close $handle
+    foreach name [dict keys $::eco_changed_nets] {
+        set net [$block findNet $name]
+        if {![dict exists $given $name] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            error "metal_eco: changed net $name has no guides in $file"
+        }
     }
+    return [dict size $given]
+}
+
+# Add the change to a stage's layout boxes for the picture: the used spares,
+# and a line from each changed net's driver to each of its loads
+proc write_eco_boxes {stage} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set handle [open [report_file $stage boxes] a]
+    foreach name [dict keys $::eco_used_spares] {
+        set box [[$block findInst $name] getBBox]
+        puts $handle [format "used %.3f %.3f %.3f %.3f" [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+            [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+    }
+    set links 0
+    foreach name [dict keys $::eco_changed_nets] {
+        set net [$block findNet $name]
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [inst_center [$iterm getInst]] x y
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver [list $x $y]
+            } else {
+                lappend loads [list $x $y]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        foreach load $loads {
+            puts $handle [format "link %.3f %.3f %.3f %.3f" [expr {[lindex $driver 0] / $dbu}] [expr {[lindex $driver 1] / $dbu}] \
+                [expr {[lindex $load 0] / $dbu}] [expr {[lindex $load 1] / $dbu}]]
+            incr links
+        }
+    }
+    close $handle
+    return $links
 }
 
 # Pins over the slew or capacitance limit

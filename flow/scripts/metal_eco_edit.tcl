@@ -33,9 +33,6 @@ report_endpoints $endpoints $throughs ${stage}_base
 
 # Make the change from spare cells
 $::env(ECO_FUNCTION)
-if {[info exists ::env(ECO_EXTRA_NETS)] && [file exists $::env(ECO_EXTRA_NETS)]} {
-    add_changed_nets $::env(ECO_EXTRA_NETS)
-}
 hold_used_spares
 write_used_spares $folder/spares_used.txt
 puts "$stage: [dict size $::eco_used_spares] spares used, [dict size $::eco_changed_nets] nets changed"
@@ -73,10 +70,3 @@ write_db $folder/eco_edit.odb
 set handle [open $folder/eco_nets.txt w]
 puts $handle [join [lsort [dict keys $::eco_changed_nets]] \n]
 close $handle
-
-# Write the scratch layout for the router
-# Every other routed net becomes a special net of the same shapes, so that
-# the router routes only the changed nets and keeps clear of the rest. It
-# routes in a session of its own, from a DEF of this layout.
-puts "$stage: [hold_unchanged_wires] nets held as fixed shapes"
-write_def $folder/eco_scratch.def

@@ -15,18 +15,17 @@ set stage $::env(ECO_NAME)
 
 read_physical_views
 read_timing_views
-read_db $folder/eco_edit.odb
+read_db $folder/eco_routed.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_wire_models
 
-# Copy the new wires in
+# Every changed net must have its new wires
 set handle [open $folder/eco_nets.txt]
 foreach name [split [string trim [read $handle]] \n] {
     dict set ::eco_changed_nets $name 1
 }
 close $handle
-puts "$stage: [load_wires $folder/eco_wires.txt] nets given new wires"
 set unrouted {}
 foreach name [dict keys $::eco_changed_nets] {
     set net [[ord::get_db_block] findNet $name]
@@ -47,6 +46,14 @@ write_db $folder/final.odb
 write_def $folder/final.def
 write_verilog -remove_cells $physical_cells $folder/final.v
 write_layout_boxes final
+set handle [open $folder/spares_used.txt]
+foreach line [split [string trim [read $handle]] \n] {
+    if {![string match "#*" $line]} {
+        dict set ::eco_used_spares [lindex $line 0] 1
+    }
+}
+close $handle
+puts "$stage: [write_eco_boxes final] driver-to-load lines of the changed nets drawn"
 
 # Report timing on extracted parasitics, read for each corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
