@@ -69,15 +69,32 @@ $(SHIP_B)/base.ok: $(BUILD_B)/final.odb $(BASE_SUMS)
 ECO_STAGES := flow/scripts/metal_eco_edit.tcl flow/scripts/metal_eco_route.tcl flow/scripts/metal_eco_final.tcl \
 	flow/lib/metal_eco.tcl flow/lib/icg_liberty.tcl flow/lib/spares.tcl flow/predictor/fallback.tcl $(LIBRARY) $(REPORTS)
 
+# The detailed router can stop on a pin without access (DRT-1231) of a net
+# that the change did not touch. The route stage is then run again with that
+# net routed among the changed ones, for a few rounds.
+ECO_ROUNDS := 4
+
 # Arguments: output folder, base folder, settings, constraints
 define run_metal_eco
+	@rm -f $(1)/eco_access_pins.txt $(1)/eco_routed $(1)/logs/eco_route*.log
 	@export FLOW_SETUP=$(3) FLOW_BUILD=$(1) ECO_NAME=fallback ECO_CHANGE=flow/predictor/fallback.tcl \
 		ECO_FUNCTION=apply_perceptron_fallback STAGE_INPUT=$(2)/final.odb BASE_SPEF=$(2)/final.spef; \
-	for step in edit route final; do \
-		$(OPENROAD) flow/scripts/metal_eco_$$step.tcl > $(1)/logs/eco_$$step.log 2>&1 \
-			|| { tail -20 $(1)/logs/eco_$$step.log; exit 1; }; \
-	done
-	@grep "^fallback:\|^timing:" $(1)/logs/eco_edit.log $(1)/logs/eco_route.log
+	$(OPENROAD) flow/scripts/metal_eco_edit.tcl > $(1)/logs/eco_edit.log 2>&1 \
+		|| { tail -20 $(1)/logs/eco_edit.log; exit 1; }; \
+	for round in `seq $(ECO_ROUNDS)`; do \
+		if $(OPENROAD) flow/scripts/metal_eco_route.tcl > $(1)/logs/eco_route_$$round.log 2>&1; then \
+			touch $(1)/eco_routed; \
+			break; \
+		fi; \
+		pins=`sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(1)/logs/eco_route_$$round.log`; \
+		test -n "$$pins" || { tail -20 $(1)/logs/eco_route_$$round.log; exit 1; }; \
+		echo "fallback: round $$round stopped on pins without access: $$pins; their nets are routed again"; \
+		printf "%s\n" "$$pins" >> $(1)/eco_access_pins.txt; \
+	done; \
+	test -f $(1)/eco_routed || { echo "fallback: no route in $(ECO_ROUNDS) rounds"; exit 1; }; \
+	$(OPENROAD) flow/scripts/metal_eco_final.tcl > $(1)/logs/eco_final.log 2>&1 \
+		|| { tail -20 $(1)/logs/eco_final.log; exit 1; }
+	@grep -h "^fallback:\|^timing:" $(1)/logs/eco_edit.log $(1)/logs/eco_route_*.log
 	@grep "^fallback:\|^timing:\|^endpoints:\|^slew:\|^check:" $(1)/logs/eco_final.log
 endef
 

@@ -424,6 +424,31 @@ proc write_eco_boxes {stage} {
     return $links
 }
 
+# Take the nets of pins without access, one instance/pin a line, among the
+# changed nets and remove their wires
+proc route_access_nets {file} {
+    set block [ord::get_db_block]
+    set handle [open $file]
+    set count 0
+    foreach name [split [string trim [read $handle]] \n] {
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+            error "metal_eco: $file names $name, which is no connected pin"
+        }
+        if {[dict exists $::eco_changed_nets [$net getName]]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        changed_net $net
+        incr count
+    }
+    close $handle
+    return $count
+}
+
 # Pins over the slew or capacitance limit
 proc electrical_violations {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]

@@ -20,6 +20,15 @@ foreach name [split [string trim [read $handle]] \n] {
 }
 close $handle
 
+# Route again the nets of pins that the router found without access
+# The detailed router can stop with DRT-1231 on a pin of a net that the
+# change did not touch. That net then loses its wires here and is routed
+# with the changed ones, as in the global route session below.
+set access_file $folder/eco_access_pins.txt
+if {[file exists $access_file]} {
+    puts "$stage: [route_access_nets $access_file] nets of pins without access routed again"
+}
+
 # Global routes of the changed nets, in a session of their own
 # Every other net keeps the guides and wires of the released layout, so that
 # the detailed router leaves it as it is unless a new wire needs its room.
