@@ -631,9 +631,14 @@ Found in the release runs
        rule: 29 violations on A (3 on M2, 26 on M3), each between a new
        wire and a held one.
      - high
-     - Open. Handing the held nets in violation back to the router ran
-       out of memory on A and left a violation between two changed nets
-       on B. The misses stand in ``signoff/pending``; routing the whole
-       block again, as revision B's ECO does, is the next attempt.
+     - Fixed. The changed nets are now routed in the block itself, with
+       new guides for them alone, so that every other net stays a routed
+       net of the block and the router's checker holds the new wires to
+       every rule against it. The router moved 27 unchanged nets to make
+       room, 14 of them clock nets: the clock ports' nets, the roots and first
+       levels of both trees, and a leaf net beside the change. Handing the held nets
+       back to the router had run out of memory on A and left a violation
+       between two changed nets on B.
      - ``routing`` and ``drc`` in the sign-off; runs signoff-12-a1,
-       signoff-12-a and signoff-12-b
+       signoff-12-a and signoff-12-b (the misses), fallback-12-a5 and the
+       release runs signoff-12-a2 and signoff-12-b2 (none)

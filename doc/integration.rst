@@ -345,24 +345,30 @@ query and B moved no cell in this logic:
        ``spare_24_buf``, ``spare_25_buf``
      - the sign of slots 1, 2, 4, 5 and 6, buffered beside its copy
 
-The ECO changes 66 nets on A and 66 on B: the new nets, all named
-``fallback_*``, the nets whose pins changed (the eight fallback gate
+The ECO changes 63 nets on each revision: the new nets, all named
+``fallback_*``, and the nets whose pins changed (the eight fallback gate
 outputs, the sign copies, the enables, the confidence gate's net and the
-tie nets of the groups used), and a few held nets that blocked the new
-routes and were routed again with them (``eco_extra_nets.txt``). The list
-is ``eco_nets.txt`` in each ECO's folder. Every other wire is release
-1.1's.
+tie nets of the groups used). The list is ``eco_nets.txt`` in each ECO's
+folder. The detailed router routes them in the block among release 1.1's
+wires, and moves a few unchanged nets to make room: on A, 27 nets, 14 of
+them clock nets (the clock ports' nets, the roots and first levels of both
+trees, and a leaf net beside the change), whose cells and sinks stay as
+they are; on B, 23, 15 of them clock nets. The sign-off's ``frozen`` check counts every net whose wires
+differ from 1.1's (88 on A). A net that the router had to route again
+because one of its pins had no access is listed in
+``eco_access_pins.txt`` (one on B, the scan enable net of
+``u_datapath.landing_chooser_row[4]``).
 
 Every mask below M1 (wells, fins, gates, active, selects, LIG, LISD and
 V0) is release 1.1's, and so are M8, M9, V7 and V8. M1 to M7 and V1 to V6
 differ, so thirteen metal and via masks change: the new routes use M2 to
 M7 and reach the spare pins with short M1 segments (``make check-masks``
-and ``check-masks-b``, runs signoff-12-a and signoff-12-b).
+and ``check-masks-b``; runs signoff-12-a2 and signoff-12-b2).
 
 The changed paths are the eight fallback inputs of the slots' muxes and
 the sixteen response flops behind them. Their worst setup slack at SS and
 hold slack at FF, on release 1.1's extraction and on release 1.2's (runs
-signoff-12-a and signoff-12-b; figures in ps):
+fallback-12-a5 and fallback-12-b5; figures in ps):
 
 .. list-table::
    :header-rows: 1
@@ -375,131 +381,133 @@ signoff-12-a and signoff-12-b; figures in ps):
      - B, 1.2
    * - ``response_taken[0]/D``
      - 63.5 / 107.4
-     - 63.6 / 132.3
+     - 63.8 / 131.0
      - 78.3 / 103.0
-     - 76.7 / 129.0
+     - 77.7 / 127.0
    * - ``response_taken[1]/D``
      - 53.6 / 83.4
-     - 53.0 / 113.3
+     - 52.3 / 108.7
      - 64.2 / 83.4
-     - 64.0 / 113.4
+     - 63.4 / 113.9
    * - ``response_taken[2]/D``
      - 87.8 / 103.2
-     - 84.2 / 113.7
+     - 82.7 / 117.6
      - 64.8 / 106.7
-     - 61.7 / 120.6
+     - 62.7 / 103.3
    * - ``response_taken[3]/D``
      - 149.4 / 118.0
-     - 157.5 / 122.7
+     - 155.6 / 122.9
      - 158.0 / 108.7
-     - 163.8 / 113.4
+     - 162.4 / 113.4
    * - ``response_taken[4]/D``
      - 61.5 / 91.1
-     - 57.7 / 91.2
+     - 56.7 / 91.7
      - 57.7 / 92.1
-     - 53.6 / 92.2
+     - 54.3 / 92.6
    * - ``response_taken[5]/D``
      - 74.8 / 62.8
-     - 72.9 / 95.8
+     - 72.7 / 95.7
      - 78.8 / 62.2
-     - 75.4 / 93.6
+     - 76.9 / 93.0
    * - ``response_taken[6]/D``
      - 137.9 / 61.6
-     - 86.5 / 61.7
+     - 135.1 / 61.4
      - 137.3 / 62.3
-     - 97.2 / 62.5
+     - 133.8 / 62.5
    * - ``response_taken[7]/D``
      - 122.6 / 87.1
-     - 83.8 / 109.4
+     - 121.9 / 109.1
      - 114.2 / 93.1
-     - 89.3 / 113.0
+     - 112.7 / 113.1
    * - ``response_confident[0]/D``
      - 79.5 / 139.4
-     - 79.8 / 139.2
+     - 79.6 / 139.2
      - 88.8 / 134.1
-     - 87.8 / 134.6
+     - 87.9 / 134.1
    * - ``response_confident[1]/D``
      - 72.4 / 153.3
-     - 71.8 / 153.2
+     - 71.0 / 153.1
      - 85.9 / 141.3
-     - 85.6 / 141.8
+     - 85.6 / 141.6
    * - ``response_confident[2]/D``
      - 122.3 / 120.2
-     - 122.2 / 120.2
+     - 120.8 / 120.2
      - 92.5 / 137.0
-     - 92.2 / 137.2
+     - 92.4 / 137.1
    * - ``response_confident[3]/D``
      - 209.3 / 127.9
-     - 211.9 / 127.7
+     - 210.8 / 127.5
      - 216.3 / 121.1
-     - 216.6 / 121.3
+     - 216.2 / 121.3
    * - ``response_confident[4]/D``
      - 124.7 / 109.5
      - 122.6 / 109.5
      - 122.6 / 108.5
-     - 120.8 / 108.6
+     - 121.4 / 108.8
    * - ``response_confident[5]/D``
      - 85.9 / 104.6
-     - 80.6 / 105.4
+     - 81.9 / 105.2
      - 88.9 / 103.0
-     - 85.6 / 103.1
+     - 85.9 / 103.1
    * - ``response_confident[6]/D``
      - 126.1 / 108.9
-     - 125.3 / 109.0
+     - 122.8 / 109.5
      - 127.3 / 108.7
-     - 126.6 / 108.7
+     - 126.2 / 109.0
    * - ``response_confident[7]/D``
      - 160.1 / 96.7
-     - 158.2 / 101.2
+     - 159.9 / 101.0
      - 158.5 / 95.8
-     - 154.8 / 99.8
+     - 155.3 / 100.1
    * - ``_63323_/B``
      - 402.7 / 107.4
-     - 114.1 / 132.3
+     - 157.8 / 131.0
      - 421.6 / 103.0
-     - 124.0 / 129.0
+     - 165.2 / 127.0
    * - ``_63254_/B``
      - 418.1 / 83.4
-     - 126.8 / 113.3
+     - 177.5 / 108.7
      - 426.6 / 83.4
-     - 141.1 / 113.4
+     - 177.0 / 113.9
    * - ``_63161_/B``
      - 418.3 / 103.2
-     - 99.0 / 135.6
+     - 139.9 / 134.0
      - 417.8 / 106.7
-     - 96.4 / 139.1
+     - 143.2 / 135.4
    * - ``_63091_/B``
      - 286.6 / 146.9
-     - 201.4 / 162.7
+     - 221.3 / 158.3
      - 318.7 / 133.9
-     - 235.8 / 153.0
+     - 238.8 / 149.1
    * - ``_63034_/B``
      - 370.5 / 100.3
-     - 63.5 / 131.2
+     - 97.4 / 134.6
      - 378.6 / 99.6
-     - 59.3 / 135.3
+     - 95.8 / 134.6
    * - ``_62978_/A2``
      - 452.4 / 62.8
-     - 134.0 / 109.6
+     - 183.7 / 105.7
      - 459.8 / 62.2
-     - 141.5 / 109.3
+     - 180.9 / 105.8
    * - ``_62907_/B``
      - 430.1 / 77.8
-     - 86.5 / 127.0
+     - 141.2 / 117.2
      - 435.0 / 78.9
-     - 97.2 / 125.8
+     - 133.8 / 124.6
    * - ``_75383_/B1``
      - 401.3 / 87.1
-     - 83.8 / 129.4
+     - 130.8 / 128.2
      - 395.4 / 93.1
-     - 89.3 / 131.8
+     - 123.9 / 131.0
 
 The fallback inputs lose slack, since the new logic lies on them, but keep
-59 ps or more, above the block's worst path, which the change does not
-touch (+13.2 ps on A, +12.1 ps on B). Where the fallback now limits a
-response flop (slots 6 and 7 of A) its slack falls to 83.8 ps; the lowest
-of the sixteen, 53.0 ps on A's slot 1, is release 1.1's confidence path.
-Hold at FF on these pins is 61.7 ps or more.
+95.8 ps or more, above the block's worst path, which the change does not
+touch (+13.0 ps on A, +11.7 ps on B). The response flops stay within
+5.1 ps of release 1.1's slack, since none is now limited by the fallback;
+the lowest of the sixteen is 52.3 ps on A's slot 1. Hold at FF on these
+pins is 61.4 ps or more. The table is written by
+``scripts/endpoint_table.py`` from the endpoint reports of each ECO's edit
+stage (on release 1.1's extraction) and final stage (on 1.2's).
 
 The routes of the changed nets do not meet the corner spacing rule
 against some held wires (about thirty on each revision), which the

@@ -119,20 +119,16 @@ $(SHIP)/final.gds: $(SHIP)/final.odb
 $(SHIP_B)/final.gds: $(SHIP_B)/final.odb
 	$(call stream_gds,$(SHIP_B),$(SHIP_B)/logs)
 
-.PHONY: fallback fallback-b image-fallback image-fallback-b
+.PHONY: fallback fallback-b image-fallback
 fallback: $(SHIP)/final.gds
 fallback-b: $(SHIP_B)/final.gds
 
-# Pictures of the change: the used spares in cyan, and a red line from each
-# changed net's driver to each of its loads
+# Picture of A's change: the used spares in cyan, and a red line from each
+# changed net's driver to each of its loads (B's is image-b)
 image-fallback: $(SHIP)/final.png
-image-fallback-b: $(SHIP_B)/final.png
 
 $(SHIP)/final.png: $(SHIP)/final.odb
 	klayout -zz -rd boxes_file=$(SHIP)/reports/final_boxes.txt -rd out_file=$@ -r flow/scripts/image.py
-
-$(SHIP_B)/final.png: $(SHIP_B)/final.odb
-	klayout -zz -rd boxes_file=$(SHIP_B)/reports/final_boxes.txt -rd out_file=$@ -r flow/scripts/image.py
 
 # Checks of the change
 .PHONY: check-base check-spares-used check-masks check-masks-b

@@ -140,21 +140,64 @@ a short stub, and one at the centre of each cluster of loads. The
 perceptron-only term is decoded from the three static enable registers,
 and the sweep term, the existing gate of the confidence, enters on the
 AO22's second pair, so it passes one cell. It uses 29 spares and changes
-66 nets on A.
+63 nets on A and on B.
 
 Routing
 -------
 
-On a routed database read from disk the detailed router routes the whole
-block again. The ECO instead writes a scratch layout in which every routed
-net but the changed ones is a special net of its own shapes (segments,
-vias and patches), routes the changed nets there, and copies their new
-wires onto the edited database. A held net that blocks a changed one is
-handed back and routed with them. On A (fallback-12-a4) the first round
-left three violations, all at spare output pins under other nets' M2, and
-the second round, with ``_05164_``, ``clknet_leaf_30_core_clk_regs`` and
-``u_datapath.chooser_macro_row[0]`` routed again, was clean: 66 nets in
-5 minutes 48 seconds of detailed routing. Every other wire is unchanged.
+Three methods were tried for routing the changed nets on the routed block.
+
+Method 1, a scratch layout (runs fallback-12-a4 to signoff-12-b). The ECO
+wrote a scratch layout in which every routed net but the changed ones was a
+special net of its own shapes (segments, vias and patches), routed the
+changed nets there, and copied their new wires onto the edited database. A
+held net that blocked a changed one was handed back and routed with them.
+On A the first round left three violations, all at spare output pins under
+other nets' M2, and the second round, with ``_05164_``,
+``clknet_leaf_30_core_clk_regs`` and ``u_datapath.chooser_macro_row[0]``
+routed again, was clean by the router's count: 66 nets in 5 minutes 48
+seconds of detailed routing, and every other wire unchanged. The sign-off
+then found 29 corner spacing violations on each revision between new and
+held wires (release runs below): the router kept the new wires clear of
+the fixed shapes by the spacing rules but did not apply the corner spacing
+rule to them.
+
+Method 2, the router's checker on the final database, with the held nets
+in violation handed back (commit 682f473). On A the session was stopped by
+the kernel at 38.8 GB, beside B's ECO; on B the checker found one
+violation between two changed nets (``net14421`` and ``fallback_sign_1_0``),
+which routing them again would not change. It was taken out again.
+
+Method 3, the changed nets routed in the block itself (commit d12c52e).
+Every other net keeps release 1.1's wires and global routing guides as
+routed nets of the block, so the router's checker judges the new wires
+against all of them by every rule. Only the changed nets get new guides: a
+global route of the whole edited block runs in a session of its own and
+writes the guides of the changed nets, and the routing session puts them
+in place of their old ones; that global route sees the other nets' wires
+as used capacity and routes only the changed nets (no overflow). The first
+try gave no new guides; the router then kept every wire but left the 29
+new nets, which had no guides, unrouted, and the final stage stopped on
+them. With the guides, on A (run fallback-12-a5, 8 threads) the router's
+first pass over the block took 7 minutes 30 seconds and left 457
+violations, and three more passes left 59, 47 and none, in 15 minutes 38
+seconds at a peak of 21.8 GB. Of release 1.1's 50,698 nets, 61
+have other wires than 1.1's: the 34 changed nets that existed before and
+27 that the router moved to make room. 14 of those are clock nets: the
+clock ports' nets, the roots and first levels of both trees, and
+``clknet_leaf_30_core_clk_regs`` beside the change; the tree's cells and
+sinks are unchanged, and the final stage's skew report gives the worst
+setup pair's source latency at SS as 331.4 ps, against 330.0 ps by
+method 1. The sign-off's
+``frozen`` counts 88 nets rerouted, the new nets among them. On that
+database ``signoff run --only routing,drc,frozen`` found no routing
+violation and no DRC violation in the 50 windows that the deck draws, and
+``frozen`` passed; the two rows of ``signoff/pending`` were then reported
+as having nothing left under them, and were removed.
+
+Revision B's ECO of release 1.0 had found the router taking up the whole
+block, after a global route had given every net new guides and cells had
+moved. Here, with the unchanged nets' guides kept, it does not.
 
 The masks of A, release 1.2 against release 1.1 (``check-masks``):
 
@@ -175,10 +218,10 @@ new RTL as synthesized and passed in 20 s; release 1.1's layout fails the
 same comparison on exactly the eight ``response_taken`` registers. The
 release runs below prove each revision's final netlist.
 
-Release runs
-------------
+Release runs of method 1
+------------------------
 
-All release runs are ``make signoff NUM_THREADS=8`` in a clean checkout
+These release runs are ``make signoff NUM_THREADS=8`` in a clean checkout
 whose build folder was empty when the 1.1 layouts above were rebuilt in
 it. Make reused those stages by content hash and built the rest.
 
@@ -271,7 +314,108 @@ looked for release 1.1's views folder (``sdc_readback: FAIL files``); B's
 twin passed every mode and corner. Commit 74ad873 points A's at the 1.2
 views and reran it in the same checkout (it writes the views again first): every mode gives the sign-off's worst slacks within 1 ps at SS and FF, and the report moved by 2 ps fails.
 
-Not run: ``signoff run --release`` (the open items fail it), a whole
-``make signoff`` from an empty build folder in one command (the 1.1
-layouts were built by the same flow in the same folder first), and any
-attempt to route the whole block again.
+The 1.2 layouts of these runs are replaced by those of method 3 below.
+
+Release runs of method 3
+------------------------
+
+fallback-12-a5 is A's ECO by method 3 at commit d12c52e, and
+fallback-12-b5 B's at commit c38de3b, both ``make fallback`` (or
+``fallback-b``) with ``NUM_THREADS=8`` in the development build folder,
+whose 1.1 layouts are the rebuilt ones above (``eco/base.sha256``). The
+route stage of commit d12c52e on B stopped in the router's third pass with
+DRT-1231, a pin without access point, on the scan enable input of
+``u_datapath.landing_chooser_row[4]``, whose net ``net15175`` (23 pins)
+the change does not touch. Commit c38de3b hands such a pin's net back: the
+route stage runs again with that net's wires removed and the net routed
+with the changed ones. On B the second round passed (385, 52, 43 and no
+violations after the four passes). Timing after routing, on the block's
+own extraction at SS and FF:
+
+::
+
+   A  timing: fallback setup WNS 13.0 ps, TNS 0.0 ps at slow, hold WNS 5.9 ps at fast
+   B  fallback: round 1 stopped on pins without access: u_datapath.landing_chooser_row\[4\]$_DFF_P_/SE; their nets are routed again
+   B  timing: fallback setup WNS 11.7 ps, TNS 0.0 ps at slow, hold WNS 7.7 ps at fast
+   A, B  slew: fallback 0 pins over the slew limit, 0 over the capacitance limit
+
+Of B's 50,759 released nets, 58 have other wires than 1.1's: the 34 whose
+pins changed, ``net15175``, which was handed back, and 23 that the router
+moved, 15 of them clock nets: A's 14 and one leaf net.
+
+release-12-a and release-12-b are ``signoff run signoff/predictor.toml
+--release`` and ``signoff run signoff/predictor_b.toml --release`` on
+those databases, in the same build folder, each with its own ``--out``,
+at commit c38de3b with the record files of this section not yet committed.
+A's database was made by d12c52e's route stage, which differs from
+c38de3b's only in the hand-back, which A did not need. Each took about 11
+minutes:
+
+::
+
+   PASS  frozen       6 of 6 items passed, 166 s
+   PASS  drc          3 of 3 items passed, 573 s
+   PASS  routing      6 of 6 items passed, 574 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS predictor: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   PASS  frozen       6 of 6 items passed, 157 s
+   PASS  drc          3 of 3 items passed, 569 s
+   PASS  routing      6 of 6 items passed, 597 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS predictor_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - A (release-12-a)
+     - B (release-12-b)
+   * - Verdict
+     - SIGNOFF PASS with ``--release``, 30 passed
+     - SIGNOFF PASS with ``--release``, 30 passed
+   * - Setup WNS at SS, hold WNS at FF
+     - +13.0 ps, +5.9 ps (1.1: +13.2, +6.8)
+     - +11.7 ps, +7.7 ps (1.1: +11.9, +7.9)
+   * - ``frozen`` against the 1.1 layout
+     - pass; 0 cells added, removed, resized or moved; 88 nets rerouted
+     - pass; 0 cells added, removed, resized or moved; 87 nets rerouted
+   * - Routing and DRC (50 windows)
+     - no violation
+     - no violation
+   * - Power, worst static drop
+     - 98.1 mW, 1.41 %
+     - 98.2 mW, 1.41 %
+
+signoff-12-a2 and signoff-12-b2 are ``make signoff NUM_THREADS=8`` as one
+command, in a clean clone of commit c38de3b whose build folder was an
+empty folder when it started (06:56 UTC). Its detailed route of A's 1.1
+layout was held (SIGSTOP) for 24 minutes while fallback-12-b5's router
+ran, so that no two detailed routes ran at once on the 47 GB machine. A
+first such run, at d12c52e, was stopped after 20 minutes, when B's route
+stopped on DRT-1231. By 09:06 it had rebuilt A's 1.1 layout, which gave the released
+checksums (``fallback: build/predictor/final.def is release 1.1's revision
+A (4b05517d...)``), made A's ECO in one round, to a final DEF equal to
+fallback-12-a5's (SHA-256 2e18d2ecfe544808 for both), written the views
+and passed every own check of A with its faulted input:
+
+::
+
+   compare_masks: layers that differ: M1 19/0, M2 20/0, V1 21/0, V2 25/0, M3 30/0, V3 35/0, M4 40/0, V4 45/0, M5 50/0, V5 55/0, M6 60/0, V6 65/0, M7 70/0
+   compare_masks: pass, no layer below M1 differs, 13 metal or via layers differ
+   clock_skew: slow     late   skew      pass 61.0 ps
+   clock_skew: slow     late   insertion pass 331.4 ps
+   clock_skew: fast     late   skew      pass 45.1 ps
+   clock_skew: fast     late   insertion pass 203.1 ps
+   clock_skew: typical  late   skew      pass 50.5 ps
+   clock_skew: typical  late   insertion pass 249.2 ps
+   vt_share: PASS SLVT 0.00 % of 50185 cells, limit 25 %
+   check_spares: used     pass 29 named in build/predictor_fallback/spares_used.txt, 29 used: ...
+   model_compare: PASS 2738 of 3186 results within 10.0 ps at slow, fast, typical, listed latest 439, asynchronous 9
+
+The masks that change are those of method 1: M1 to M7 and V1 to V6;
+every layer below M1, and M8, M9, V7 and V8, is release 1.1's. The
+reach of the spares left is unchanged from method 1 (23.3 to 26.6 um for
+the untouched types, 41.0 to 42.9 um for the buffer, NAND2 and mux near
+the select logic). The run goes on to A's sign-off and then revision B.

@@ -283,6 +283,46 @@ Cell counts leave out taps, fill and decap.
      - 29 corner spacing
      - 50,246
      - 7,520
+   * - fallback-12-a5
+     - 10
+     - metal ECO, extracted
+     - +13.0
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 50,185
+     - 7,493
+   * - fallback-12-b5
+     - 10
+     - metal ECO, extracted
+     - +11.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 50,246
+     - 7,520
+   * - release-12-a
+     - 10
+     - metal ECO, sign-off
+     - +13.0
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 50,185
+     - 7,493
+   * - release-12-b
+     - 10
+     - metal ECO, sign-off
+     - +11.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 50,246
+     - 7,520
 
 Runs place-08-a and place-08-b were on the first complete RTL, place-08-e
 on the RTL with trainings issued back to back, and the place-10 runs on the
@@ -309,7 +349,10 @@ on release 1.1's revision A, on 4 threads; the cells and their places are
 release 1.1's. Their DRC column is the router's own count of the changed
 nets; the sign-off of the same design in release run signoff-12-a1 found
 29 corner spacing violations that the router had not held the new wires
-to (runs/release-1.2.rst).
+to (runs/release-1.2.rst). fallback-12-a5 and fallback-12-b5 route the
+changed nets in the block itself, on 8 threads; release-12-a and
+release-12-b are ``signoff run --release`` on their databases, whose DRC
+column is the sign-off's (routing and the deck's 50 windows).
 
 Records
 -------
@@ -339,5 +382,5 @@ Records
   and what skew and SLVT would give on release 1.0's worst path.
 * release-1.2.rst: the perceptron-only fallback in metal only: the bench
   on release 1.1's RTL, the rebuilt 1.1 layouts, four designs of the
-  change, the routing of the changed nets alone, the masks and the release
-  runs.
+  change, three methods of routing the changed nets, the masks and the
+  release runs.

@@ -22,6 +22,13 @@ pins on the east half of the south edge and their repeaters in the lane
 along it, is in
 [runs/figures/routed-b.png](runs/figures/routed-b.png).
 
+![Release 1.2 change on revision A](runs/figures/eco-1.2-a.png)
+
+Release 1.2's change on A: the 29 spare cells it uses in cyan, and a red
+line from each changed net's driver to each of its loads (run
+signoff-12-a2, `make image-fallback`; B's, from run fallback-12-b5, is
+[runs/figures/eco-1.2-b.png](runs/figures/eco-1.2-b.png), `make image-b`).
+
 The specification is in [doc/specification.rst](doc/specification.rst),
 the port-level behaviour in [doc/interface.rst](doc/interface.rst), the
 review findings in [doc/design_review.rst](doc/design_review.rst) and the
@@ -38,7 +45,7 @@ checkout.
 |---|---|---|
 | 1.0 | 0458e70 | revision A and revision B by ECO, signed off |
 | 1.1 | 62ddc86 | 59 groups of spare cells, hand-off SDC written by the timer, timing models compared with the block |
-| 1.2 | 74ad873 | perceptron-only fallback (interface specification, Prediction), made in metal only on 1.1's layouts of both revisions |
+| 1.2 | c38de3b | perceptron-only fallback (interface specification, Prediction), made in metal only on 1.1's layouts of both revisions |
 
 ## Release 1.2 and status
 
@@ -52,15 +59,22 @@ differs from the released checksums in `eco/base.sha256`, and then makes
 the change from spare cells with no cell added, removed, moved or resized
 (runs/release-1.2.rst, doc/specification.rst, section Release 1.2 change).
 
-Release 1.2 is **not signed off** on either revision. `make signoff
-NUM_THREADS=8` at commit 0712de8 (runs signoff-12-a and signoff-12-b,
-runs/release-1.2.rst, which says how the run was made) gave SIGNOFF OPEN for both revisions, 27 checks passed each: every check of both
-revisions passes but `routing` and `drc`, which find corner spacing
-violations between the ECO's new wires and wires that it kept
-(`routing`: 29 on A, on M2 and M3, and 29 on B, on M2, M3 and M4; `drc`: 13 on A and 8 on B in the 50 windows that the deck samples). They stand in `signoff/pending` with their cause, and
-the next attempt is to route the whole block again, as revision B's ECO
-of release 1.0 does, which changes the same masks. Everything else the
-release asks for holds:
+Release 1.2 is signed off on both revisions by `signoff run --release`:
+SIGNOFF PASS for `signoff/predictor.toml` and for
+`signoff/predictor_b.toml`, 30 checks passed each (runs release-12-a and
+release-12-b at commit c38de3b, on the ECO databases of runs
+fallback-12-a5 and fallback-12-b5 in the development build folder;
+runs/release-1.2.rst). The ECO routes the changed nets in the block
+itself, among release 1.1's wires, so that the router holds the new wires
+to every rule against the kept ones; the first method, which routed them
+among the other nets held as fixed shapes, left 29 corner spacing
+violations on each revision (runs signoff-12-a and signoff-12-b at commit
+0712de8, SIGNOFF OPEN). `make signoff NUM_THREADS=8` from an empty build
+folder, as one command, is running at commit c38de3b (runs signoff-12-a2 and signoff-12-b2): it
+rebuilt A's 1.1 layout, whose checksums match, made A's ECO to a final DEF
+equal to that of run fallback-12-a5, and passed every own check of A;
+its sign-off of A, and B's layout, ECO, checks and sign-off follow in the
+same command.
 
 * `equiv` proves each revision's ECO netlist against the new RTL as
   synthesized, and `rtl` against the RTL; release 1.1's layout fails
@@ -69,69 +83,75 @@ release asks for holds:
   1.2's, with coverage of every line and branch and the mutant bars met.
 * `frozen` against each revision's 1.1 layout passes: base layers, clock
   tree, outline, pins, pin order and ports, with 0 cells added, removed,
-  resized or moved and 66 nets rerouted.
+  resized or moved, and 88 nets rerouted on A and 87 on B. Besides the 63
+  changed nets, the router moved 27 nets on A and 23 on B, 14 and 15 of
+  them clock nets near the roots of the trees, whose cells and sinks stay.
 * The mask comparison passes on both revisions: no layer below M1
-  differs, and M1 to M7 with V1 to V6 do; it fails on a copy with one cell
-  moved. The spare check passes with the 29 used spares listed, and fails
-  on its faulted inputs.
+  differs, and M1 to M7 with V1 to V6 do on A (signoff-12-a2; B's comparison follows in signoff-12-b2) do; it fails on a copy with one cell moved.
+  The spare check passes with the 29 used spares listed, and fails on its
+  faulted inputs.
 * Every own check passes on both revisions, each faulted input fails its
-  check, and `make ci` passes (13.5 minutes on 0712de8). The read-back of
-  A's hand-off SDC against the sign-off first read release 1.1's views
-  folder; 74ad873 points it at 1.2's, and its rerun passes.
-* Both 1.1 layouts were rebuilt from the committed flow in an empty build
-  folder and gave the released checksums.
+  check (A in run signoff-12-a2, B in signoff-12-b2, which is still running), and `make ci` passes (13.5 minutes on 0712de8).
+* Both 1.1 layouts are rebuilt from the committed flow in an empty build
+  folder and give the released checksums.
 
-| Target | Specification | Revision A (signoff-12-a) | Revision B (signoff-12-b) |
+| Target | Specification | Revision A (release-12-a; own checks signoff-12-a2) | Revision B (release-12-b; own checks signoff-12-b2) |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5 % OCV, 32 ps uncertainty | 1.071 ns (933.7 MHz) | setup WNS +13.2 ps | setup WNS +12.1 ps |
-| Hold at SS and FF, 8 ps uncertainty | no violation | +6.8 ps | +8.0 ps |
+| Core clock at SS 0.63 V 100 C, 5 % OCV, 32 ps uncertainty | 1.071 ns (933.7 MHz) | setup WNS +13.0 ps | setup WNS +11.7 ps |
+| Hold at SS and FF, 8 ps uncertainty | no violation | +5.9 ps at FF | +7.7 ps at FF |
 | Port budgets, from the mean clock arrival | request 429, response 450 (536 in B), resolve 482 (590 in B), ready 482 ps | met in the sign-off | met in the sign-off |
-| Metal-only change on release 1.1's layout | no cell added, removed, moved or resized | `frozen` passes (base layers, clock tree, outline, pins, pin order, ports); every mask below M1 unchanged, M1 to M7 and V1 to V6 changed (`check-masks`) | `frozen` passes against B's 1.1 layout; masks as A (`check-masks-b`) |
+| Metal-only change on release 1.1's layout | no cell added, removed, moved or resized | `frozen` passes (base layers, clock tree, outline, pins, pin order, ports); every mask below M1 unchanged, M1 to M7 and V1 to V6 changed (`check-masks`) | `frozen` passes against B's 1.1 layout; masks: pending (signoff-12-b2) |
 | Spare cells used by the change | | 29 of 649, listed with their function in `spares.csv` | the same 29 |
 | Placed cells | about 50,000 | 50,185 standard cells, 649 of them spares (taps, fill and decap left out), and 13 macros, as release 1.1 | 50,246 and 13 macros, as release 1.1 |
 | Starting utilization over the core less the keep-out | 48 % | 47.9 %, 48.3 % with the spares (release 1.1's placement) | as A |
 | Outline, 3:2 with the long side north | | 187.11 x 124.74 um, ratio 1.500 | as A (frozen) |
 | North-east keep-out, a fifth wide and a third high, M1 to M4 blocked | | x 149.69 to 187.11, y 83.16 to 124.74 um | as A (frozen) |
-| Core skew at every corner | 80 ps | 59.6 ps at SS, 44.0 ps at FF, 49.3 ps at TT | 63.1 ps at SS, 47.9 ps at FF, 53.0 ps at TT |
-| Insertion delay at every corner | 350 ps | 330.1 ps at SS, 202.1 ps at FF, 248.0 ps at TT | 335.1 ps at SS, 206.8 ps at FF, 252.8 ps at TT |
-| SLVT share of cells | at most 25 % | 0 % (LVT 6.0 %, RVT 94.0 %) | 0 % (LVT 7.6 %, RVT 92.4 %) |
+| Core skew at every corner | 80 ps | 61.0 ps at SS, 45.1 ps at FF, 50.5 ps at TT | pending (signoff-12-b2) |
+| Insertion delay at every corner | 350 ps | 331.4 ps at SS, 203.1 ps at FF, 249.2 ps at TT | pending (signoff-12-b2) |
+| SLVT share of cells | at most 25 % | 0 % (LVT 6.0 %, RVT 94.0 %) | pending (signoff-12-b2) |
 | Static IR drop per rail | 2 % | 1.41 % on the worst rail at 98.1 mW | 1.41 % on the worst rail at 98.2 mW |
 | Signals on M1 to M7, supply from M9 | | signals on M2 to M7 with M1 pin access, supply pins on M9 | as A |
-| Routing, DRC, LVS | clean | **open**: 29 corner spacing violations between new and kept wires (`routing`), 13 in the sampled `drc` windows; `lvs` passes | **open**: 29 corner spacing violations, 8 in the sampled `drc` windows; `lvs` passes |
+| Routing, DRC, LVS | clean | no routing violation, no DRC violation in the 50 windows that the deck draws, `lvs` passes | the same |
 | Scan: 8 chains, shift at 100 MHz | 7 on core_clk, 1 on ring_clk | shift passes through every chain on the final netlist | shift passes |
 | No control output unknown after reset | | passes on the final netlist (Icarus) | passes |
-| Instances added, resized or moved against A; frozen items | at most 4 %; no flop added, flops within 10 um | | 807 of 50,198 (1.61 %) against A's 1.2 database, no flop added or moved, no clock cell changed |
+| Instances added, resized or moved against A; frozen items | at most 4 %; no flop added, flops within 10 um | | pending (signoff-12-b2) |
 | Request to directions | at most 5 cycles | 5 (bench `workload`) | same RTL |
 | One prediction per cycle | 1 response per cycle | 1.0 (bench `burst`) | same RTL |
 | `resolve_ready` low with requests 3 in 4, a resolve every 5 | 0 cycles | 0 (bench `workload`) | same RTL |
 
-The sign-off runs (`signoff run signoff/predictor.toml --record` and
-`signoff run signoff/predictor_b.toml --record` in `make signoff`):
+The sign-off runs (`signoff run signoff/predictor.toml --release` and
+`signoff run signoff/predictor_b.toml --release`):
 
-| Check | Revision A (signoff-12-a) | Revision B (signoff-12-b) |
+| Check | Revision A (release-12-a) | Revision B (release-12-b) |
 |---|---|---|
 | lock, design, bench, coverage, mutants | pass; coverage 100 % of lines and branches; mutants 29 of 30 and 20 of 20 in control logic | pass |
 | gatesim | pass, every run on the synthesized and the final netlist | pass |
 | size, equiv, rtl, structure, crossings | pass; `equiv` against the new RTL as synthesized | pass |
-| frozen | pass against release 1.1's layout of A: 0 cells added, removed, resized or moved, 66 nets rerouted | pass against B's 1.1 layout, 66 nets rerouted |
+| frozen | pass against release 1.1's layout of A: 0 cells added, removed, resized or moved, 88 nets rerouted | pass against B's 1.1 layout, 87 nets rerouted |
 | placement, macros, grid, lvs | pass | pass |
-| routing, drc | **open**: corner spacing, listed in `signoff/pending` | **open**: corner spacing |
-| corners, parasitics, slack, clocks, sdc, constrained, exceptions, electrical, goals | pass | pass |
+| routing, drc | pass, no violation | pass, no violation |
+| corners, parasitics, slack, clocks, sdc, constrained, exceptions, electrical, goals, record | pass | pass |
 | power, ir | pass, 98.1 mW, 1.41 % worst drop | pass, 98.2 mW, 1.41 % |
-| verdict | SIGNOFF OPEN, 27 passed | SIGNOFF OPEN, 27 passed |
+| verdict | SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels, faults | SIGNOFF PASS, 30 passed; the same four not applicable |
 
 The changed paths, with their slack at SS before and after the change, are
-in runs/release-1.2.rst and the integration notes. The worst setup and hold
-paths of the block are those of release 1.1 (runs/paths-1.1.rst), since
-the change leaves them as they were.
+in runs/release-1.2.rst and the integration notes. The worst setup paths
+of both revisions and A's worst hold path are those of release 1.1
+(runs/paths-1.1.rst); B's worst hold path at FF is now a scan connection
+in the resolve queue, `u_queue.captured_valid` to `u_queue.entry_data[4]`
+(+7.7 ps), where release 1.1's was the chooser macro's write data
+(+7.9 ps).
 
 Known weaknesses and open items:
 
-* The detailed router does not hold new wires to the corner spacing rule
-  against the held nets' shapes, so the ECO checks its result with the
-  router's checker and routes the held nets in violation again with the
-  changed ones, for several rounds. The held nets so routed again are
-  listed in each ECO's folder (`eco_extra_nets.txt`).
+* The ECO's detailed router works over the whole block and moves a few
+  unchanged nets to make room for the new wires: 27 on A and 23 on B, 14
+  and 15 of them clock nets near the roots of the trees, and it can stop
+  on a pin without access (DRT-1231), whose net is then routed again with
+  the changed ones (one on B, listed in `eco_access_pins.txt`). Wire type
+  FIXED does not hold a routed net, and holding the other nets as fixed
+  shapes instead left the new wires without the corner spacing rule
+  against them (runs/release-1.2.rst, three methods).
 * The ECO's timing before routing rests on placement estimates of the
   changed nets; after routing it is the block's own extraction.
 * The flow's older stages, which rebuild release 1.1's layouts, still read
@@ -142,8 +162,10 @@ Known weaknesses and open items:
   rebuilt from them. The 1.2 ECO, the final stage, the sign-off, the
   hand-off SDC and its checks read the mended copy and a SPEF for each
   corner.
-* Hold at FF keeps 6.8 ps in A and 8.0 ps in B. No hold repair runs after routing; the 1.2
-  change mends nothing and adds no path shorter than the one it joins.
+* Hold at FF keeps 5.9 ps in A and 7.7 ps in B. No hold repair runs
+  after routing, and a metal-only change could mend hold only with spare
+  buffers; the 1.2 change adds no path shorter than the one it joins, and
+  its new paths keep 61 ps of hold or more.
 * The worst setup paths run with 36 to 78 ps of clock skew against them,
   from clones of the read and landing gates on other branches than the sum
   gate clones (runs/paths-1.1.rst). The clock tree is frozen in 1.2; this
@@ -226,6 +248,7 @@ take about 50 minutes (A) and another hour (B's ECO), each 1.2 ECO 20 to
 | `make paths`, `make paths-b` | worst setup and hold path of each mode from the final database |
 | `make checks` | the own checks below, each also on a faulted input |
 | `make image`, `make image-final` | pictures of the placed and routed block |
+| `make image-fallback`, `make image-b` | pictures of release 1.2's change on A and on B: used spares and changed nets |
 | `make early` | `signoff run --early` on the placed database |
 | `make eco-b` | revision B of release 1.1: pins moved, repeaters placed, the block routed again, swaps, final views |
 | `make gds-b`, `make views-b`, `make image-b` | revision B's GDS, hand-off views and layout picture |
