@@ -534,7 +534,8 @@ from a reading of release 1.1 as the chip team reads it.
        the slew or capacitance limit before routing, on estimates of the
        changed nets, and after routing, on their extraction.
      - ``electrical`` in the sign-off; the edit stage's own count;
-       runs fallback-12-a4, signoff-12-a and signoff-12-b
+       runs fallback-12-a4, signoff-12-a and signoff-12-b, and
+       fallback-12-a5, fallback-12-b5, release-12-a and release-12-b
    * - C2
      - The spares and their tie nets are dont_touch, and the database
        refuses a connection change on either.
@@ -552,8 +553,8 @@ from a reading of release 1.1 as the chip team reads it.
        (``net14419`` to ``net14426`` on A), through a BUFx4 spare beside
        its nearest pin where it travels far, and the stage reports all
        sixteen response D pins before and after.
-     - the endpoint reports of runs fallback-12-a4, signoff-12-a and
-       signoff-12-b
+     - the endpoint reports of runs fallback-12-a4, signoff-12-a,
+       signoff-12-b, fallback-12-a5 and fallback-12-b5
    * - C4
      - Nothing in the plan proved the edited netlist against the new RTL:
        two sign copies with neighbouring names could be swapped unseen.
@@ -592,8 +593,9 @@ from a reading of release 1.1 as the chip team reads it.
        SPEF for each corner, as the sign-off does. The older stages are
        kept as they are, because they rebuild release 1.1's layout, and
        stay listed in the README.
-     - the ECO stages of runs signoff-12-a and signoff-12-b, which read
-       the mended copy; README
+     - the ECO stages of runs signoff-12-a, signoff-12-b,
+       fallback-12-a5 and fallback-12-b5, which read the mended copy;
+       README
    * - E3
      - The worst setup paths run with 36 to 78 ps of skew against them,
        from clones of the read and landing gates on other branches than

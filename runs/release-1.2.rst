@@ -418,4 +418,11 @@ The masks that change are those of method 1: M1 to M7 and V1 to V6;
 every layer below M1, and M8, M9, V7 and V8, is release 1.1's. The
 reach of the spares left is unchanged from method 1 (23.3 to 26.6 um for
 the untouched types, 41.0 to 42.9 um for the buffer, NAND2 and mux near
-the select logic). The run goes on to A's sign-off and then revision B.
+the select logic). A's sign-off then gave SIGNOFF PASS, 29 checks passed
+(``record`` is not judged with ``--record``), and ``check-sdc-signoff``
+passed. B's 1.1 layout, rebuilt by revision B's ECO of release 1.1 in
+the same command, gave the released checksums (``fallback:
+build/predictor_b/final.def is release 1.1's revision B
+(cba0d3c3...)``), and B's ECO stopped in its first round on the same pin
+as fallback-12-b5 (``u_datapath.landing_chooser_row\[4\]$_DFF_P_/SE``)
+and went on to the second. The run goes on.

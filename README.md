@@ -91,7 +91,7 @@ same command.
   The spare check passes with the 29 used spares listed, and fails on its
   faulted inputs.
 * Every own check passes on both revisions, each faulted input fails its
-  check (A in run signoff-12-a2, B in signoff-12-b2, which is still running), and `make ci` passes (13.5 minutes on 0712de8).
+  check (A in run signoff-12-a2, B in signoff-12-b2, which is still running), and `make ci` passes through `.ci/run` with an empty HOME (12.5 minutes on da995f5).
 * Both 1.1 layouts are rebuilt from the committed flow in an empty build
   folder and give the released checksums.
 
