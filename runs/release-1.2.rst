@@ -425,4 +425,27 @@ the same command, gave the released checksums (``fallback:
 build/predictor_b/final.def is release 1.1's revision B
 (cba0d3c3...)``), and B's ECO stopped in its first round on the same pin
 as fallback-12-b5 (``u_datapath.landing_chooser_row\[4\]$_DFF_P_/SE``)
-and went on to the second. The run goes on.
+and went on to the second, which was clean. B's final DEF equals
+fallback-12-b5's (SHA-256 d01dd19368a95a6e for both). B's own checks all
+passed with their faulted inputs failing, and its sign-off gave SIGNOFF
+PASS, 29 checks passed; ``check-sdc-signoff-b`` passed. The command ended
+at 11:18 UTC with exit status 0, after 261 minutes (24 of them the hold
+above); its largest process took 23.7 GB.
+
+::
+
+   SIGNOFF PASS predictor: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS predictor_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   compare_masks: layers that differ: M1 19/0, M2 20/0, V1 21/0, V2 25/0, M3 30/0, V3 35/0, M4 40/0, V4 45/0, M5 50/0, V5 55/0, M6 60/0, V6 65/0, M7 70/0
+   disturbed: share        pass 807 of 50198 instances added, resized or moved, 1.61 % against 4 %; 0 removed (0.00 %) not counted
+   clock_skew: slow     late   skew      pass 63.3 ps
+   clock_skew: slow     late   insertion pass 335.6 ps
+   vt_share: PASS SLVT 0.00 % of 50246 cells, limit 25 %
+
+``--record`` wrote both revisions' figures to ``runs/signoff.csv``, which
+is committed with this record. In the same checkout and build, ``signoff
+run signoff/predictor.toml --release`` (its own ``--out``, beside B's
+stages) gave ``SIGNOFF PASS predictor: 30 passed; not applicable: antenna,
+rebuilt, levels, faults``, and after the command had ended ``signoff run
+signoff/predictor_b.toml --release`` gave ``SIGNOFF PASS predictor_b: 30
+passed; not applicable: antenna, rebuilt, levels, faults``.

@@ -323,6 +323,26 @@ Cell counts leave out taps, fill and decap.
      - 0
      - 50,246
      - 7,520
+   * - signoff-12-a2
+     - 10
+     - metal ECO, sign-off
+     - +13.0
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 50,185
+     - 7,493
+   * - signoff-12-b2
+     - 10
+     - metal ECO, sign-off
+     - +11.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 50,246
+     - 7,520
 
 Runs place-08-a and place-08-b were on the first complete RTL, place-08-e
 on the RTL with trainings issued back to back, and the place-10 runs on the
@@ -353,6 +373,8 @@ to (runs/release-1.2.rst). fallback-12-a5 and fallback-12-b5 route the
 changed nets in the block itself, on 8 threads; release-12-a and
 release-12-b are ``signoff run --release`` on their databases, whose DRC
 column is the sign-off's (routing and the deck's 50 windows).
+signoff-12-a2 and signoff-12-b2 are ``make signoff`` as one command from
+an empty build folder at commit c38de3b, with the same databases.
 
 Records
 -------

@@ -70,11 +70,13 @@ to every rule against the kept ones; the first method, which routed them
 among the other nets held as fixed shapes, left 29 corner spacing
 violations on each revision (runs signoff-12-a and signoff-12-b at commit
 0712de8, SIGNOFF OPEN). `make signoff NUM_THREADS=8` from an empty build
-folder, as one command, is running at commit c38de3b (runs signoff-12-a2 and signoff-12-b2): it
-rebuilt A's 1.1 layout, whose checksums match, made A's ECO to a final DEF
-equal to that of run fallback-12-a5, and passed every own check of A;
-its sign-off of A, and B's layout, ECO, checks and sign-off follow in the
-same command.
+folder, as one command, gave SIGNOFF PASS for A and then for B, 29 checks
+each, with every own check passing and each faulted input failing (runs
+signoff-12-a2 and signoff-12-b2 in a clean clone of commit c38de3b, 261
+minutes, exit 0). Both rebuilt 1.1 layouts gave the released checksums, and
+both ECOs gave final DEFs equal to those that release-12-a and
+release-12-b judged; `signoff run --release` on that checkout and build
+gave SIGNOFF PASS again for both revisions, 30 checks each.
 
 * `equiv` proves each revision's ECO netlist against the new RTL as
   synthesized, and `rtl` against the RTL; release 1.1's layout fails
@@ -87,11 +89,11 @@ same command.
   changed nets, the router moved 27 nets on A and 23 on B, 14 and 15 of
   them clock nets near the roots of the trees, whose cells and sinks stay.
 * The mask comparison passes on both revisions: no layer below M1
-  differs, and M1 to M7 with V1 to V6 do on A (signoff-12-a2; B's comparison follows in signoff-12-b2) do; it fails on a copy with one cell moved.
+  differs, and M1 to M7 with V1 to V6 do, on both revisions (signoff-12-a2, signoff-12-b2) do; it fails on a copy with one cell moved.
   The spare check passes with the 29 used spares listed, and fails on its
   faulted inputs.
 * Every own check passes on both revisions, each faulted input fails its
-  check (A in run signoff-12-a2, B in signoff-12-b2, which is still running), and `make ci` passes through `.ci/run` with an empty HOME (12.5 minutes on da995f5).
+  check (runs signoff-12-a2 and signoff-12-b2), and `make ci` passes through `.ci/run` with an empty HOME (12.5 minutes on da995f5).
 * Both 1.1 layouts are rebuilt from the committed flow in an empty build
   folder and give the released checksums.
 
@@ -100,21 +102,21 @@ same command.
 | Core clock at SS 0.63 V 100 C, 5 % OCV, 32 ps uncertainty | 1.071 ns (933.7 MHz) | setup WNS +13.0 ps | setup WNS +11.7 ps |
 | Hold at SS and FF, 8 ps uncertainty | no violation | +5.9 ps at FF | +7.7 ps at FF |
 | Port budgets, from the mean clock arrival | request 429, response 450 (536 in B), resolve 482 (590 in B), ready 482 ps | met in the sign-off | met in the sign-off |
-| Metal-only change on release 1.1's layout | no cell added, removed, moved or resized | `frozen` passes (base layers, clock tree, outline, pins, pin order, ports); every mask below M1 unchanged, M1 to M7 and V1 to V6 changed (`check-masks`) | `frozen` passes against B's 1.1 layout; masks: pending (signoff-12-b2) |
+| Metal-only change on release 1.1's layout | no cell added, removed, moved or resized | `frozen` passes (base layers, clock tree, outline, pins, pin order, ports); every mask below M1 unchanged, M1 to M7 and V1 to V6 changed (`check-masks`) | `frozen` passes against B's 1.1 layout; masks as A (`check-masks-b`) |
 | Spare cells used by the change | | 29 of 649, listed with their function in `spares.csv` | the same 29 |
 | Placed cells | about 50,000 | 50,185 standard cells, 649 of them spares (taps, fill and decap left out), and 13 macros, as release 1.1 | 50,246 and 13 macros, as release 1.1 |
 | Starting utilization over the core less the keep-out | 48 % | 47.9 %, 48.3 % with the spares (release 1.1's placement) | as A |
 | Outline, 3:2 with the long side north | | 187.11 x 124.74 um, ratio 1.500 | as A (frozen) |
 | North-east keep-out, a fifth wide and a third high, M1 to M4 blocked | | x 149.69 to 187.11, y 83.16 to 124.74 um | as A (frozen) |
-| Core skew at every corner | 80 ps | 61.0 ps at SS, 45.1 ps at FF, 50.5 ps at TT | pending (signoff-12-b2) |
-| Insertion delay at every corner | 350 ps | 331.4 ps at SS, 203.1 ps at FF, 249.2 ps at TT | pending (signoff-12-b2) |
-| SLVT share of cells | at most 25 % | 0 % (LVT 6.0 %, RVT 94.0 %) | pending (signoff-12-b2) |
+| Core skew at every corner | 80 ps | 61.0 ps at SS, 45.1 ps at FF, 50.5 ps at TT | 63.3 ps at SS, 48.0 ps at FF, 53.1 ps at TT |
+| Insertion delay at every corner | 350 ps | 331.4 ps at SS, 203.1 ps at FF, 249.2 ps at TT | 335.6 ps at SS, 207.3 ps at FF, 253.3 ps at TT |
+| SLVT share of cells | at most 25 % | 0 % (LVT 6.0 %, RVT 94.0 %) | 0 % (LVT 7.6 %, RVT 92.4 %) |
 | Static IR drop per rail | 2 % | 1.41 % on the worst rail at 98.1 mW | 1.41 % on the worst rail at 98.2 mW |
 | Signals on M1 to M7, supply from M9 | | signals on M2 to M7 with M1 pin access, supply pins on M9 | as A |
 | Routing, DRC, LVS | clean | no routing violation, no DRC violation in the 50 windows that the deck draws, `lvs` passes | the same |
 | Scan: 8 chains, shift at 100 MHz | 7 on core_clk, 1 on ring_clk | shift passes through every chain on the final netlist | shift passes |
 | No control output unknown after reset | | passes on the final netlist (Icarus) | passes |
-| Instances added, resized or moved against A; frozen items | at most 4 %; no flop added, flops within 10 um | | pending (signoff-12-b2) |
+| Instances added, resized or moved against A; frozen items | at most 4 %; no flop added, flops within 10 um | | 807 of 50,198 (1.61 %) against A's 1.2 database, no flop added or moved, no clock cell changed |
 | Request to directions | at most 5 cycles | 5 (bench `workload`) | same RTL |
 | One prediction per cycle | 1 response per cycle | 1.0 (bench `burst`) | same RTL |
 | `resolve_ready` low with requests 3 in 4, a resolve every 5 | 0 cycles | 0 (bench `workload`) | same RTL |
@@ -226,10 +228,10 @@ threads.
 release 1.1's layout, checks its checksums, makes release 1.2's ECO on it,
 writes the hand-off views, runs the project's own checks and then the
 whole sign-off, records its figures in `runs/signoff.csv`, and then does
-the same for revision B (`make signoff-b`). On 8 threads the 1.1 layouts
-take about 50 minutes (A) and another hour (B's ECO), each 1.2 ECO 20 to
-40 minutes, and the views, own checks and sign-off of each revision about
-35 minutes (runs/release-1.2.rst).
+the same for revision B (`make signoff-b`). On 8 threads, from an empty
+build folder, the whole command took 261 minutes at commit c38de3b, 24 of
+them held while another route ran, and its largest process took 23.7 GB
+(runs signoff-12-a2 and signoff-12-b2, runs/release-1.2.rst).
 
 | target | what it does |
 |---|---|
