@@ -197,11 +197,13 @@ at the cause.
        arbitrary time in the cycle, and the synchronous resets of the
        response flops change inside their setup window.
      - high
-     - The reset synchronizer's output passes two ordinary flops, and that
-       delayed reset drives every synchronous reset, reset-opened clock
-       gate and both output AND gates. The paths are then timed like any
-       other.
-     - bench run ``core_reset`` (ready falls at the second edge after the
+     - The reset synchronizer's output passes two ordinary flops. The
+       second drives every synchronous reset and reset-opened clock gate,
+       and the first drives both output AND gates, so ``resolve_ready`` and
+       ``ring_out_valid`` are low from *E'(1)*, one edge before the
+       internal reset. The paths are then timed like any other.
+     - bench runs ``core_reset`` (``resolve_ready`` low from *E'(1)*) and
+       ``ring_reset`` (``ring_out_valid`` low from the first edge after the
        pin); sign-off ``crossings`` (reset scheme) and ``slack``
    * - S5
      - A block that ends in a return is indexed and pops the stack, and the

@@ -76,8 +76,9 @@ inactive.
 
 Each reset may be asserted at any time, alone, and must be held low for at
 least four cycles of its clock. After ``core_rst_n`` rises, the block
-answers requests from the fourth edge, gives full predictions and accepts
-resolves from the 260th edge, and asks the ring for its settings again.
+answers requests from the fourth edge, gives full predictions from the
+260th edge and accepts resolves from the 261st, and asks the ring for its
+settings again.
 Fetch does not need to wait for the sweep: responses in the sweep are valid
 and say not taken. After ``ring_rst_n`` rises, the node takes a ring packet
 from the fourth ``ring_clk`` edge and sends its reset settings to the core
@@ -163,6 +164,11 @@ Register ring
 The predictor is node 5. Its registers are listed in the interface
 specification. A counter read returns the last completed snapshot, so
 write SNAPSHOT and poll STATUS[1] before you read the counters.
+
+After a core reset, STATUS[2] rises one ring cycle before STATUS[0] marks
+the resend, so the core has the ring's settings again once two reads of
+STATUS, in different ring cycles, both show STATUS[2] high and STATUS[0]
+low.
 
 Scan
 ----

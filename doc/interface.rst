@@ -222,6 +222,9 @@ Fetch request and response
 A request sampled at *E(k)* is *indexed* in cycle *k* and answered with
 ``response_valid`` high in cycle *k+4*, which is five cycles after the cycle
 in which the request was offered. Requests may arrive in every cycle.
+While ``response_valid`` is low, ``response_taken``, ``response_confident``
+and ``response_metadata`` keep the last response's values, which a reset
+clears at *E'(3)*.
 
 Indexing
 ~~~~~~~~
@@ -429,11 +432,11 @@ tables in their state after every older training:
   *x(t)* equals *o*, -1 where it differs, held within -127 and +127.
 * The gshare counter moves toward *o* (2-bit saturating).
 * *h* = byte *s* of the local-history row as read now. Local counter bank
-  *s*, entry *h*, moves toward *o*. Byte *s* of the row becomes
-  {*h*[6:0], *o*}.
+  *s*, entry *h*, moves toward *o* (2-bit saturating). Byte *s* of the row
+  becomes {*h*[6:0], *o*}.
 * When the metadata's gshare and local directions of slot *s* differ, the
   chooser counter moves up when the gshare direction equals *o* and down
-  otherwise.
+  otherwise (2-bit saturating).
 
 THRESHOLD is taken from cycle *c+3*. Every table write of the training
 lands at *E(c+5)*.
@@ -500,7 +503,8 @@ Registers
      - THRESHOLD
      - rw
      - 20
-     - [9:0] perceptron training and confidence threshold
+     - [9:0] perceptron training and confidence threshold; others read
+       zero
    * - 0x02
      - STATUS
      - ro

@@ -304,10 +304,12 @@ Clocks, resets and test
 ``core_clk`` and ``ring_clk`` are asynchronous. Each reset is asserted
 asynchronously at two asynchronous-clear flops and released through them.
 Their output then passes two ordinary flops of the same domain, and that
-delayed reset drives every synchronous reset, every reset-opened clock gate
-and the two AND gates on ``resolve_ready`` and ``ring_out_valid``. No
-asynchronous edge therefore reaches a live output or the data input of a
-synchronous flop inside its setup window. Every flop but the four
+delayed reset drives every synchronous reset and every reset-opened clock
+gate. The AND gates on ``resolve_ready`` and ``ring_out_valid`` take the
+first of the two ordinary flops, so these outputs are low from the first
+edge after the reset pin falls (*E'(1)*), one edge before the internal
+reset. No asynchronous edge therefore reaches a live output or the data
+input of a synchronous flop inside its setup window. Every flop but the four
 asynchronous ones has a synchronous reset or none, so it maps to a scan flop
 (ASAP7 has no scan flop with an asynchronous reset).
 
