@@ -449,3 +449,59 @@ stages) gave ``SIGNOFF PASS predictor: 30 passed; not applicable: antenna,
 rebuilt, levels, faults``, and after the command had ended ``signoff run
 signoff/predictor_b.toml --release`` gave ``SIGNOFF PASS predictor_b: 30
 passed; not applicable: antenna, rebuilt, levels, faults``.
+
+Document corrections
+--------------------
+
+After the release, the port behaviour of release 1.2 was compared with the
+interface specification, the specification and the integration notes. The
+RTL met the requirements in every case, and six places in the documents
+were wrong or silent. Only the documents changed, so no RTL, test, script
+or figure of the release changed and no run was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Document, section
+     - Before
+     - After
+   * - Specification, Clocks, resets and test
+     - the reset delayed by both ordinary flops drives the AND gates on
+       ``resolve_ready`` and ``ring_out_valid``, which would leave
+       ``resolve_ready`` high in cycle *E'(1)*
+     - the AND gates take the first ordinary flop (``early_reset_n`` of
+       the reset synchronizer), so both outputs are low from *E'(1)*
+   * - Integration notes, Clocks and resets
+     - accepts resolves from the 260th edge
+     - ``resolve_ready`` rises at *E(260)*, so resolves are accepted from
+       the 261st
+   * - Interface specification, Training
+     - the local counter and chooser rules left the limits open
+     - both are 2-bit saturating, as the gshare rule already said
+   * - Interface specification, Registers
+     - THRESHOLD's row gave bits [9:0] only
+     - the other bits read zero
+   * - Integration notes, Register ring
+     - silent on when the core runs on the ring's settings after a core
+       reset
+     - STATUS[2] rises one ring cycle before STATUS[0] marks the resend,
+       so two reads of 4 in different ring cycles are needed
+   * - Interface specification, Fetch request and response
+     - silent on the response outputs between responses
+     - they keep the last response's values, and a reset clears them at
+       *E'(3)*
+
+Review row S4 now gives the same scheme as row T4, with the bench runs
+``core_reset`` and ``ring_reset`` as cover. The RTL lines read for each
+item are ``early_reset_n`` in the reset synchronizer and its two AND gates
+(resolve queue, ring node), the saturating counter step in the table datapath and the local counters, the
+THRESHOLD read in the ring node, ``settings_mark`` in the ring node and
+the response registers in the select stage. The bench asserts the first
+two items in ``core_reset`` and ``ring_reset`` (``resolve_ready low from
+E'(1)``, ``first resolve accepted at E(261)``), checks the saturation
+through its model on every response and training, reads THRESHOLD back
+after writing ones to bits [31:10], and compares every STATUS read with
+its model. It compares ``response_taken``, ``response_confident`` and
+``response_metadata`` only while ``response_valid`` is high, so the last
+item is not checked.

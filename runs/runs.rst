@@ -404,5 +404,5 @@ Records
   and what skew and SLVT would give on release 1.0's worst path.
 * release-1.2.rst: the perceptron-only fallback in metal only: the bench
   on release 1.1's RTL, the rebuilt 1.1 layouts, four designs of the
-  change, three methods of routing the changed nets, the masks and the
-  release runs.
+  change, three methods of routing the changed nets, the masks, the
+  release runs and the document corrections made after the release.

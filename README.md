@@ -197,6 +197,11 @@ Known weaknesses and open items:
   no ring edge falls within 50 ps of a core edge; the crossings are seen at
   three phases only, and no metastability is modelled.
 * The TABLES parameter may be 6 to 10, but only 10 is built and tested.
+* The bench compares `response_taken`, `response_confident` and
+  `response_metadata` only while `response_valid` is high, and
+  `ring_out_data` only while `ring_out_valid` is high, so the rule that
+  these outputs keep their last values in between (interface
+  specification, Fetch request and response, and Packet) is not checked.
 * The stage scripts share a preamble, the metal-only ECO's three stage
   scripts too, revision B's functional constraints repeat revision A's with
   two budgets changed, the fill step stands in three stage scripts, and two
