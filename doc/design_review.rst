@@ -45,10 +45,10 @@ First review
        request in the first cycle after release is taken by an unreset
        input flop and then cleared.
      - high
-     - ``resolve_ready`` and ``ring_out_valid`` pass an AND gate with their
-       domain's internal reset. The interface specification states the
-       first edge after each reset release at which each port takes a
-       transfer.
+     - ``resolve_ready`` and ``ring_out_valid`` pass an AND gate with the
+       first ordinary reset flop, so both are low from *E'(1)*. The
+       interface specification states the first edge after each reset
+       release at which each port takes a transfer.
      - bench runs ``core_reset``, ``ring_reset``
    * - R4
      - Event counters behind closed gates keep old or random values

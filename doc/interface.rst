@@ -148,7 +148,8 @@ Timing budgets at the ports (functional mode) are in the specification,
 section Port budgets. Every input except the resets is sampled by a flop with
 no logic in front of it, and every output except ``resolve_ready`` and
 ``ring_out_valid`` comes straight from a flop. Those two pass one AND gate
-with their domain's internal reset.
+with the first ordinary flop of their domain's reset synchronizer, so they
+are low from *E'(1)* (see Resets).
 
 Resets
 ------
@@ -242,7 +243,7 @@ When a request is indexed, in this order:
 2. The direction bit of the previous block is *D* if *Dv* is set, else 1
    when *A* differs from *N+1* (43-bit, wrapping) and 0 when it equals it.
    *Dv* is cleared.
-3. *G* = {*G*[30:0], direction bit}. *P* = {*P*[13:0], *a*[6:5]}.
+3. *G* = {*G*\ [30:0], direction bit}. *P* = {*P*\ [13:0], *a*\ [6:5]}.
 4. The indexes below are formed from the new *G*, *P* and *TOP*. The
    metadata records them with the new *G* and *P*, *SP* and *TOP*.
 5. *N* = *A*. Then a call (kind 01) pushes sig(*A*) and a return (kind 10)
@@ -259,36 +260,36 @@ Hash functions (XOR of equal-width fields, ``^``):
    * - Value
      - Definition
    * - address fold, 7 bits
-     - f7 = *a*[11:5] ^ *a*[18:12] ^ *a*[25:19]
+     - f7 = *a*\ [11:5] ^ *a*\ [18:12] ^ *a*\ [25:19]
    * - address fold, 8 bits
-     - f8 = *a*[12:5] ^ *a*[20:13] ^ *a*[28:21]
+     - f8 = *a*\ [12:5] ^ *a*\ [20:13] ^ *a*\ [28:21]
    * - signature sig(A)
      - f7 of that block's address
    * - history fold of table *t*, *t* up to 7
-     - h7(*t*) = XOR of the 7-bit fields of *G*[4t+3:0], zero-extended at the
-       top to a multiple of 7 bits
+     - h7(*t*) = XOR of the 7-bit fields of *G*\ [4t+3:0], zero-extended at
+       the top to a multiple of 7 bits
    * - history fold of tables 8 and 9
-     - h7(8) is the same fold of {*G*[27:0], *G*[31:28]}, and h7(9) of
-       {*G*[23:0], *G*[31:24]}
+     - h7(8) is the same fold of {*G*\ [27:0], *G*\ [31:28]}, and h7(9) of
+       {*G*\ [23:0], *G*\ [31:24]}
    * - path fold
-     - p7 = *P*[6:0] ^ *P*[13:7] ^ {5'b0, *P*[15:14]}
+     - p7 = *P*\ [6:0] ^ *P*\ [13:7] ^ {5'b0, *P*\ [15:14]}
    * - weight index of table *t*
      - f7 ^ h7(*t*) ^ p7 ^ *TOP*
    * - local-history row
      - f7
    * - gshare index, 8 bits
-     - f8 ^ *G*[7:0]; row = bits [7:2], counter select = bits [1:0]
+     - f8 ^ *G*\ [7:0]; row = bits [7:2], counter select = bits [1:0]
    * - chooser index, 8 bits
      - f8; row = bits [7:2], counter select = bits [1:0]. It equals the
-       gshare index XOR *G*[7:0], so the metadata does not hold it.
+       gshare index XOR *G*\ [7:0], so the metadata does not hold it.
 
-Table *t* uses history bit *x(t)* = *G*[t] of the new *G* as its sign: its
+Table *t* uses history bit *x(t)* = *G*\ [t] of the new *G* as its sign: its
 weights are added where *x(t)* is 1 and subtracted where it is 0.
 
 Call-context stack
 ~~~~~~~~~~~~~~~~~~
 
-A push sets *SP* = *SP*+1 (4 bits, wrapping, so the oldest entry is
+A push sets *SP* = *SP*\ +1 (4 bits, wrapping, so the oldest entry is
 overwritten), writes the signature into entry *SP* and sets *TOP* to it. A
 pop sets *SP* = *SP*-1 and *TOP* = the entry now at *SP*. *TOP* always
 equals entry *SP*.
@@ -301,9 +302,9 @@ The tables are read in their state after every training that is
 
 * Perceptron sum *y(s)* = sum over tables of +w or -w by *x(t)*, where w is
   the signed byte *s* of the table's row. *y(s)* lies within
-±127·TABLES (±1270 at ten tables).
+  ±127·TABLES (±1270 at ten tables).
 * The perceptron is confident when CONTROL.perceptron is 1 and
-  \|*y(s)*\| > THRESHOLD. Then the slot is taken when *y(s)* >= 0.
+  \|\ *y(s)*\ \| > THRESHOLD. Then the slot is taken when *y(s)* >= 0.
 * Otherwise the chooser counter of byte *s* (at the chooser index's row
   and select) picks gshare when it is 2 or 3, and local when it is 0 or 1.
   If the picked component is disabled in CONTROL the other one is used.
@@ -428,12 +429,12 @@ tables in their state after every older training:
 
 * The perceptron sum *y(s)* is recomputed from the tables, with *x(t)* =
   bit *t* of the metadata's *G*. When *y(s)* >= 0 differs from *o*, or
-  \|*y(s)*\| <= THRESHOLD, every weight *s* moves one step: +1 where
+  \|\ *y(s)*\ \| <= THRESHOLD, every weight *s* moves one step: +1 where
   *x(t)* equals *o*, -1 where it differs, held within -127 and +127.
 * The gshare counter moves toward *o* (2-bit saturating).
 * *h* = byte *s* of the local-history row as read now. Local counter bank
   *s*, entry *h*, moves toward *o* (2-bit saturating). Byte *s* of the row
-  becomes {*h*[6:0], *o*}.
+  becomes {*h*\ [6:0], *o*}.
 * When the metadata's gshare and local directions of slot *s* differ, the
   chooser counter moves up when the gshare direction equals *o* and down
   otherwise (2-bit saturating).
@@ -572,6 +573,7 @@ the end of that cycle.
   the four counters into the held snapshot at the edge after it sees the
   request, and acknowledges. The ring copies the snapshot into registers
   0x04 to 0x07 when it sees the acknowledge, and drops its request.
+
 The exact register transfers follow. Names ending in ``_seen`` are the
 second synchronizer flops, which have no reset.
 

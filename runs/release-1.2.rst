@@ -505,3 +505,44 @@ after writing ones to bits [31:10], and compares every STATUS read with
 its model. It compares ``response_taken``, ``response_confident`` and
 ``response_metadata`` only while ``response_valid`` is high, so the last
 item is not checked.
+
+A second reading found the fault of the first item in two more places, and
+markup in the interface specification that a renderer does not show as
+written. docutils 0.19 gave 21 warnings and one error for that file. Only
+the documents changed, and the markup fix changes no word of the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Document, section
+     - Before
+     - After
+   * - Interface specification, Ports
+     - ``resolve_ready`` and ``ring_out_valid`` pass an AND gate with the
+       internal reset, which Resets defines as asserted from *E'(2)*
+     - the AND gate takes the first ordinary flop of the domain's reset
+       synchronizer, so both are low from *E'(1)*
+   * - Design review, row R3
+     - the same AND gate with the internal reset
+     - the AND gate takes the first ordinary reset flop, as in rows S4
+       and T4
+   * - Interface specification, Indexing and Training
+     - emphasis written directly against a bit select (``*G*[30:0]``), a
+       ``+1`` or an absolute-value bar was not recognized, so stray
+       asterisks showed and whole phrases were set in italics
+     - each such emphasis is set off by an escaped space
+       (``*G*\ [30:0]``)
+   * - Interface specification, Prediction
+     - the last line of the first bullet was not indented, which ended the
+       list and ran the second bullet into a paragraph
+     - the line is indented with its bullet
+   * - Interface specification, Crossings
+     - no blank line between the Snapshot bullet and the next paragraph
+     - a blank line
+
+After the change docutils parses every document in doc/ and runs/ with no
+warning, and a walk of each parsed tree finds no asterisk left in the text
+outside literals. The RTL line read for the first two rows is
+``early_reset_n`` (``third_stage``) in the reset synchronizer, which feeds
+the AND gates in the resolve queue and the ring node.
